@@ -2,13 +2,20 @@ set cts_extra_args {}
 set memory_masters {}
 set memory_clock_advance 0
 set memory_pin_buffer BUFx4_ASAP7_75t_L
+set scan_port_buffer BUFx4_ASAP7_75t_L
 set branch_buffer BUFx12_ASAP7_75t_L
 set delay_cells {HB4xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set macro_clock_pins {}
 set latency_matches {}
 set block_masters {}
+set register_roots {}
 set grt_extra_args {}
 set grt_drop_ndr 0
+# Electrical repair aims this far inside the slew and load limits (percent), since detailed routing lengthens nets
+# that repair saw only as estimates: the lane's first routed pass broke the 320 ps slew limit on 73 pins of its scan
+# enable tree (runs/R006).
+set slew_margin 20
+set cap_margin 10
 source flow/$level/backend.tcl
 
 proc iterm_location {iterm} {
@@ -195,6 +202,32 @@ proc root_location {port} {
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   lassign [$port getFirstPinLocation] found x y
   return [list [expr {$x / $dbu + 5.0}] [expr {$y / $dbu}]]
+}
+
+# REGISTER TREE ROOT
+# A buffer at the mean location of the clock's loads takes over every load of the port, so that the tree builder
+# starts the register tree there rather than at the port: from a port at the end of a long strip, the top's tree ran
+# 7 to 8 buffers deep and spread its registers over 200 ps (runs/R005).
+proc middle_register_root {clock buffer} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [[$port getNet] getITerms] {
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lassign [iterm_location $iterm] x y
+    lappend xs [expr {$x / $dbu}]
+    lappend ys [expr {$y / $dbu}]
+  }
+  if {![llength $loads]} {
+    error "cts: the port of $clock drives nothing"
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  insert_buffer -buffer_cell $buffer -load_pins $loads -location [list $x $y] -buffer_name ${clock}_middle_root
+  puts [format "cts: %s register tree rooted at %.1f %.1f um, %d loads" $clock $x $y [llength $loads]]
 }
 
 # BLOCK CLOCK BRANCHES

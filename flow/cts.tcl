@@ -31,6 +31,9 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $memory_pins] memory and [llength $block_pins] block clock pins taken off the tree"
 
 # CLOCK TREE
+foreach clock $register_roots {
+  middle_register_root $clock $cts_root_buffer
+}
 repair_clock_inverters
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_sink_cluster_size -sink_clustering_max_diameter $cts_sink_cluster_diameter \
@@ -73,7 +76,7 @@ report_clock_skew_summary 4_1_cts_tree
 write_db $out/4_1_cts_tree.odb
 
 # TIMING REPAIR
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

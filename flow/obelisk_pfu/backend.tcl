@@ -4,6 +4,8 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_sink_cluster_size 20
 set cts_sink_cluster_diameter 40
+# The register tree starts at the middle of the strip, where a root buffer takes over the port's loads.
+set register_roots {clk}
 
 # The aclk tree serves the register block alone. Buffers at its root bring its mean latency up to that of clk at the
 # clk registers that exchange data with the block.

@@ -20,8 +20,11 @@ set lane_height [microns [$lane_master getHeight]]
 # lane rows above it. Width and height are rounded to whole sites, rows and tracks.
 set x_step 0.432
 set y_step 2.16
-set width [expr {4 * $lane_width + 3 * $channel + 2 * $edge_margin}]
-set height [expr {$strip_height + 2 * $lane_height + $channel + $edge_margin}]
+set column_pitch [snap_down [expr {$lane_width + $channel}] $x_step]
+set row_pitch [snap_down [expr {$lane_height + $channel}] $y_step]
+set south_row [snap_up $strip_height $y_step]
+set width [expr {3 * $column_pitch + $lane_width + 2 * $edge_margin}]
+set height [expr {$south_row + $row_pitch + $lane_height + $edge_margin}]
 set die_height [snap_up [expr {max($height, $width / 2.0)}] $y_step]
 set die_width [expr {2 * $die_height}]
 puts "top: lane [format %.3f $lane_width] x [format %.3f $lane_height] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
@@ -32,10 +35,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Column c holds lane 2c in the south row and lane 2c+1 in the north row, all unmirrored.
 # The pitches are rounded down to the grid, so that every channel is equal and no wider than the limit.
-set column_pitch [snap_down [expr {$lane_width + $channel}] $x_step]
-set row_pitch [snap_down [expr {$lane_height + $channel}] $y_step]
 set west [snap_down [expr {($die_width - 4 * $lane_width - 3 * ($column_pitch - $lane_width)) / 2.0}] $x_step]
-set south_row [snap_up $strip_height $y_step]
 puts "top: channels [format %.3f [expr {$column_pitch - $lane_width}]] um between columns,\
   [format %.3f [expr {$row_pitch - $lane_height}]] um between rows"
 for {set lane 0} {$lane < 8} {incr lane} {

@@ -5,7 +5,9 @@ set synth_block_parameters {pfu_lane WINDOW_DEPTH}
 set synth_clock_period 1000                ;# ABC target in ps, below 1176 to leave room for wires and derates
 
 # FLOORPLAN
-set strip_height 28.0                      ;# top logic along the south edge
+# The strip takes the height that the 2:1 outline leaves above the north row (21.6 um at 28 um), less a 12 um edge
+# margin: at 28 um its top rows overflowed under the south-row lanes (runs/R005). A whole number of row pairs.
+set strip_height 36.72                     ;# top logic along the south edge
 set channel 12.0                           ;# between lane columns and rows
 set edge_margin 12.0
 set core_margin 1.08

@@ -12,7 +12,9 @@ set memory_clock_advance 150
 
 # TIMING REPAIR
 # Hold is repaired with a margin for the top's flat view, where a lane path read 4 to 6 ps worse than alone.
-set setup_margin 10
+# The setup margin covers what detailed routing adds: the first routed pass lost 13.6 ps on a clock gate's enable at
+# sign-off after repair to a 10 ps margin at global route (runs/R006).
+set setup_margin 20
 set hold_margin 12
 set hold_buffer_percent 25
 
@@ -21,10 +23,10 @@ set hold_buffer_percent 25
 set layer_adjustments {M2 0.45 M3 0.25 M4 0.2 M5 0.2}
 
 # DETAILED ROUTE
-# Three passes only (iterations 0 to 2) in this first pass: on eight threads the lane's router took 32, 40 and 42
-# minutes for them and still left about 2,000 markers (runs/R004). What it leaves stands in
-# build/pfu_lane/reports/5_2_route.drc.rpt.
-set route_end_iteration 2
+# Five passes (iterations 0 to 4). On the first placement the router took 32, 40 and 42 minutes for three passes and
+# left 2,230 markers where the logic was packed near the south pins (runs/R004); this placement spreads that logic and
+# its pins. What the router leaves stands in build/pfu_lane/reports/5_2_route.drc.rpt.
+set route_end_iteration 4
 
 # FILL
 # Each threshold voltage has fillers of its own, since a filler must continue its neighbours' implant.

@@ -115,17 +115,25 @@ foreach term [$block getBTerms] {
   }
 }
 
+# The pins spread over the whole edge, less 2 um at each corner, each on the M5 track nearest its share of the edge,
+# so that neighbours stand two or three tracks apart. Packed two tracks apart, they took 89 of the edge's 127 um and
+# the top's strip overflowed where their buses turned under the lane (runs/R005).
 set count [expr {[llength $ordered] + 1}]
 set track 0.048
-set pitch [expr {$track * floor(($die_width - 4.0) / ($count * $track))}]
-set start [snap_down [expr {($die_width - ($count - 1) * $pitch) / 2.0}] $track]
+set first [snap_up 2.0 $track]
+set last [snap_down [expr {$die_width - 2.0}] $track]
+set share [expr {($last - $first) / ($count - 1)}]
+if {$share < 2 * $track} {
+  error "lane: $count pins do not fit two tracks apart on the south edge"
+}
 set middle [expr {$count / 2}]
 set pin_length 0.288
 set slot 0
 foreach name [linsert $ordered $middle clk] {
-  set x [expr {$start + $slot * $pitch + 0.012}]
+  set x [expr {$first + round($slot * $share / $track) * $track + 0.012}]
   place_pin -pin_name $name -layer $pin_layer -location [list $x [expr {$pin_length / 2}]] \
     -pin_size [list 0.024 $pin_length] -placed_status
   incr slot
 }
-puts "lane: $count pins on the south edge at [format %.3f $pitch] um"
+puts "lane: $count pins on the south edge from [format %.3f $first] to [format %.3f $last] um,\
+  [format %.3f $share] um apart on average"

@@ -19,7 +19,9 @@ set max_signal_layer M5
 set min_clock_layer M4
 
 # PLACEMENT
-set place_density 0.62
+# The logic fills about 40% of the area that the memories leave. At a target of 0.62 the placer packed it near the
+# south pins, where the first route left its markers (runs/R004): a lower target spreads it over the middle.
+set place_density 0.52
 set place_pad 1
 
 # SCAN

@@ -4,6 +4,7 @@
 # corner. A shift path inside a leaf net then has no skew, and one between leaf nets is launched later than it is
 # captured, so that hold repair has little left to do.
 proc scan_restitch {old_report new_report} {
+  global scan_port_buffer
   set block [ord::get_db_block]
   set chains [read_chain_report $old_report]
   set stale {}
@@ -93,7 +94,15 @@ proc scan_restitch {old_report new_report} {
         $output connect $previous
       }
     }
-    $scan_out connect $previous
+    # The port gets a buffer of its own beside the last flop, since that flop's output net may also feed logic.
+    lassign [[lindex $order end] getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] "scan_out_${port}_buffer"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_${port}_net"]
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
 
     puts $stream "chain $port clock $clock length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
     foreach flop $order {
