@@ -9,6 +9,7 @@ set macro_clock_pins {}
 set latency_matches {}
 set block_masters {}
 set register_roots {}
+set register_root_buffer BUFx16f_ASAP7_75t_L
 set grt_extra_args {}
 set grt_drop_ndr 0
 # Electrical repair aims this far inside the slew and load limits (percent), since detailed routing lengthens nets
@@ -205,9 +206,10 @@ proc root_location {port} {
 }
 
 # REGISTER TREE ROOT
-# A buffer at the mean location of the clock's loads takes over every load of the port, so that the tree builder
-# starts the register tree there rather than at the port: from a port at the end of a long strip, the top's tree ran
-# 7 to 8 buffers deep and spread its registers over 200 ps (runs/R005).
+# A buffer at the middle of the clock's loads takes over every load of the port, so that the tree builder starts the
+# register tree there rather than at the port: from a port at the end of a long strip, the top's tree ran 7 to 8
+# buffers deep and spread its registers over 200 ps (runs/R005). The tree builder skips a net that a buffer of its
+# own list already drives (CTS-0105), so the root is of another size.
 proc middle_register_root {clock buffer} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -224,8 +226,8 @@ proc middle_register_root {clock buffer} {
   if {![llength $loads]} {
     error "cts: the port of $clock drives nothing"
   }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
   insert_buffer -buffer_cell $buffer -load_pins $loads -location [list $x $y] -buffer_name ${clock}_middle_root
   puts [format "cts: %s register tree rooted at %.1f %.1f um, %d loads" $clock $x $y [llength $loads]]
 }

@@ -32,7 +32,7 @@ puts "cts: [llength $memory_pins] memory and [llength $block_pins] block clock p
 
 # CLOCK TREE
 foreach clock $register_roots {
-  middle_register_root $clock $cts_root_buffer
+  middle_register_root $clock $register_root_buffer
 }
 repair_clock_inverters
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
