@@ -10,6 +10,7 @@ set latency_matches {}
 set block_masters {}
 set register_roots {}
 set register_root_buffer BUFx16f_ASAP7_75t_L
+set leaf_balance {}
 set grt_extra_args {}
 set grt_drop_ndr 0
 # Electrical repair aims this far inside the slew and load limits (percent), since detailed routing lengthens nets
@@ -230,6 +231,77 @@ proc middle_register_root {clock buffer} {
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
   insert_buffer -buffer_cell $buffer -load_pins $loads -location [list $x $y] -buffer_name ${clock}_middle_root
   puts [format "cts: %s register tree rooted at %.1f %.1f um, %d loads" $clock $x $y [llength $loads]]
+}
+
+# LEAF BALANCE
+# The tree builder balances gated and free branches only coarsely, and the top's registers spread over 200 ps
+# (runs/R005). Delay cells ahead of each early leaf's driver bring its registers' mean latency up to a quantile of all
+# leaves' means. Each cell is counted at the delay that the first early leaf measured for it, since an estimate of
+# the whole top after every cell took minutes a leaf.
+proc balance_register_leaves {clock quantile cells} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set leaves {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict lappend leaves [$net getName] $pin
+  }
+  set means {}
+  dict for {name pins} $leaves {
+    lappend means [list $name [mean_pin_latency $pins]]
+  }
+  set sorted [lsort -real [lmap entry $means {lindex $entry 1}]]
+  set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+  puts [format "cts: %d leaves of %s from %.1f to %.1f ps, aimed at %.1f ps" [llength $sorted] $clock \
+    [lindex $sorted 0] [lindex $sorted end] $target]
+
+  set delays {}
+  set added 0
+  set moved 0
+  foreach entry [lsort -real -index 1 $means] {
+    lassign $entry name mean
+    if {$mean >= $target - 10.0} break
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set pin [$inst findITerm $input]
+    if {$pin eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    set gap [expr {$target - $mean}]
+    foreach cell $cells {
+      set last [expr {$cell eq [lindex $cells end]}]
+      while {$gap > 10.0} {
+        if {[dict exists $delays $cell]} {
+          set step [dict get $delays $cell]
+          if {!$last && $gap < 1.5 * $step} break
+        }
+        insert_buffer -buffer_cell $cell -load_pins [list [$inst getName]/$input] -location $location \
+          -buffer_name ${name}_balance
+        set inst [[[$pin getNet] getFirstOutput] getInst]
+        set pin [$inst findITerm A]
+        set input A
+        incr added
+        if {![dict exists $delays $cell]} {
+          estimate_parasitics -placement
+          set now [mean_pin_latency [dict get $leaves $name]]
+          dict set delays $cell [expr {max(5.0, $now - ($target - $gap))}]
+          set gap [expr {$target - $now}]
+        } else {
+          set gap [expr {$gap - [dict get $delays $cell]}]
+        }
+      }
+    }
+    incr moved
+  }
+  estimate_parasitics -placement
+  set after [lsort -real [lmap {name pins} $leaves {mean_pin_latency $pins}]]
+  puts [format "cts: %d delay cells ahead of %d leaves, leaves now from %.1f to %.1f ps" $added $moved \
+    [lindex $after 0] [lindex $after end]]
 }
 
 # BLOCK CLOCK BRANCHES

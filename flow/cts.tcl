@@ -48,6 +48,11 @@ read_sdc $::env(SDC_FILE)
 apply_flow_constraints
 estimate_parasitics -placement
 
+# LEAF BALANCE
+foreach {clock quantile} $leaf_balance {
+  balance_register_leaves $clock $quantile $delay_cells
+}
+
 # MEMORY CLOCKS
 if {[llength $memory_pins]} {
   build_memory_branch $memory_pins $memory_clock_advance $branch_buffer $memory_pin_buffer $delay_cells

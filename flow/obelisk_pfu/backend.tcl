@@ -6,6 +6,9 @@ set cts_sink_cluster_size 20
 set cts_sink_cluster_diameter 40
 # The register tree starts at the middle of the strip, where a root buffer takes over the port's loads.
 set register_roots {clk}
+# Early leaves of the register tree are delayed to the 90th percentile of the leaves' mean latencies: in a trial on
+# the tree of runs/R008, 908 delay cells ahead of 456 of 579 leaves took the spread of leaf means from 197 to 95 ps.
+set leaf_balance {clk 0.9}
 
 # The aclk tree serves the register block alone. Buffers at its root bring its mean latency up to that of clk at the
 # clk registers that exchange data with the block.
