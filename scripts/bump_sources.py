@@ -6,8 +6,10 @@ from pathlib import Path
 import odb
 
 # BUMP MODEL (doc/plan.rst, Power and clock)
-# VDD and VSS bumps each sit on a 50 um pitch, the VSS array offset by half a pitch in x and y. Each bump feeds the
-# M9 straps of its net under its 16 um pad, modeled as points every 4 um along each strap's centre line.
+# VDD and VSS bumps each sit on a 50 um pitch, the VSS array offset by about half a pitch in x and y. The M9 straps
+# are the block's supply pins, so each bump column stands over a strap of its net: the first strap at or beyond the
+# nominal column, less a quarter pitch. Each bump feeds its net's straps under its 16 um pad, modeled as points every
+# 4 um along each strap's centre line.
 PITCH_UM = 50.0
 VDD_OFFSET_UM = 25.0
 VSS_OFFSET_UM = 50.0
@@ -33,8 +35,16 @@ def straps(block, net_name):
 def points(die, offset, strap_boxes):
     """Feed points of every bump whose pad covers a strap, and the number of bumps that cover none."""
     found, missed = [], 0
-    x = die[0] + offset
-    while x <= die[2]:
+    centres = sorted((box[0] + box[2]) / 2 for box in strap_boxes if box[3] - box[1] > box[2] - box[0])
+    columns = []
+    nominal = die[0] + offset
+    while nominal <= die[2]:
+        beyond = [centre for centre in centres if centre >= nominal - PITCH_UM / 4]
+        if not beyond:
+            break
+        columns.append(beyond[0])
+        nominal = beyond[0] + PITCH_UM
+    for x in columns:
         y = die[1] + offset
         while y <= die[3]:
             pad = (x - PAD_UM / 2, y - PAD_UM / 2, x + PAD_UM / 2, y + PAD_UM / 2)
@@ -53,7 +63,6 @@ def points(die, offset, strap_boxes):
             found += under
             missed += not under
             y += PITCH_UM
-        x += PITCH_UM
     return found, missed
 
 

@@ -1,4 +1,4 @@
-include = "signoff/obelisk_pfu.limits.toml"
+include = ["signoff/obelisk_pfu.limits.toml", "signoff/obelisk_pfu.bumps.toml"]
 design = "designs/obelisk_pfu.json"
 patience = 4
 # aclk is clk divided by two outside the block, with every aclk rising edge on a clk rising edge.
@@ -111,7 +111,7 @@ reason = "the tester holds both resets inactive while it shifts, and the synchro
 # POWER
 # Each lane counts with its own run's power, its memories at the 2.5 mW of the lane's locked limits.
 # Bumps: VDD and VSS each on a 50 um pitch, staggered, each bump modeled as feed points along the M9 straps under its
-# 16 um pad. 'openroad -python scripts/bump_sources.py build/obelisk_pfu/6_final.odb signoff/obelisk_pfu.bumps.toml'
-# writes those points once the top's grid exists, and this file then includes that one beside the limits.
+# 16 um pad, each bump column over an M9 strap of its net. 'openroad -python scripts/bump_sources.py
+# build/obelisk_pfu/6_final.odb signoff/obelisk_pfu.bumps.toml' writes those points, included above.
 [power]
 workload = "test=workload"
