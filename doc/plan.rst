@@ -447,8 +447,10 @@ levels lie within the -59 ps of setup slack that we allow at placement. Hold is 
 Floorplan
 =========
 
-The die is a 2:1 rectangle of 570.24 x 285.12 um (R002). A strip about 28 um tall along the south edge holds the
-top's logic, its port registers and repeaters. Above it two rows of four lane partitions stand, all unmirrored, with
+The die is a 2:1 rectangle of 570.24 x 285.12 um (R002). A strip 36.72 um tall along the south edge holds the
+top's logic, its port registers and repeaters. It was first planned at about 28 um. At that height its top rows
+overflowed under the south-row lanes in the first global route (R005), so it now takes the height that the 2:1
+outline leaves above the north row, less a 12 um edge margin. Above it two rows of four lane partitions stand, all unmirrored, with
 channels of at most 12 um between columns and between rows. Column c holds lane 2c in the south row and lane 2c+1 in
 the north row.
 
@@ -461,12 +463,13 @@ the north row.
    * - width
      - 12 + 4 x 127.008 + 3 x 12 + 12 = 568.0 um, rounded up with the height to a 2:1 die of whole rows
    * - height
-     - 28 + 112.32 + 12 + 112.32 = 264.6 um, the rest of the 285.12 um at the north edge as margin and reserve
+     - 36.72 + 123.12 + 112.32 + 12 = 284.16 um (strip, row pitch, north lane, margin), within the 285.12 um that
+       the width sets
    * - lane origins
      - column pitch 138.672 um and row pitch 123.12 um, both rounded down to the grid from lane size plus 12 um
 
-The column and row pitches are rounded down to sites (0.432 um) and rows (2.16 um) once, so the channels are equal: 11.664 um between columns and 10.8 um between the rows (commit ba074ba), within the 12 um limit for plain channels. The north margin of 19.4 um lets a lane grow by about 7 um in height at the
-same width.
+The column and row pitches are rounded down to sites (0.432 um) and rows (2.16 um) once, so the channels are equal: 11.664 um between columns and 10.8 um between the rows (commit ba074ba), within the 12 um limit for plain channels. The north margin is 12.96 um, so a lane can grow by less than a row in height at
+the same width without a larger die.
 
 The south edge carries 1,105 pins in the order of the abutting fabric interface, from west to east: NoC request (51),
 NoC response with the data in byte order (521), index stream (261), then the element pins of lanes 0 to 7 (34
@@ -483,7 +486,9 @@ fills, indices and elements (about 915 signals) cross the south lane below it on
 112 um. At the 64 nm M7 pitch that is about 46% of the 1,984 tracks over a lane (estimate).
 
 The lane is 127.008 x 112.32 um with a core of 124.848 x 110.16 um (R002). Its 926 signal pins are on the south edge
-on M5 at two tracks (96 nm) a pin, about 89 um centred on the edge. The eight banks (16.72 x 21.6 um each) stand in
+on M5, spread from 2 um to 125 um along it, each on the track nearest its share of the edge (two or three tracks,
+96 or 144 nm, apart). Packed at two tracks they took only 89 um, and every bus of the top turned in the few rows
+of the strip below them (R005). The eight banks (16.72 x 21.6 um each) stand in
 two columns of four against the west and east edges, 86.4 um tall from the north edge, above a band of about 24 um
 for the pin-side logic. The west column is mirrored, so that the pins of every bank (on the macro's west side) face
 the logic between the columns. The pending-queue memory (8.36 x 33.6 um) sits at the north edge between the
@@ -551,9 +556,13 @@ Clock trees
 
 The top's ``clk`` tree is a trunk along the strip with a branch up each column channel to the partitions' clock pins
 at the middle of their south edges. It is balanced against the partitions' own insertion delay from their timing
-views. The ``aclk`` tree serves only the register block at the west end of the strip and gets the root delay noted
-above. Inside a lane one tree starts at the clock pin. The clock gates sit in it, and the SRAM clock pins join the
-register tree rather than a separate macro tree.
+views. The top's own registers hang on a tree that starts from a root buffer at the middle of their bounding box,
+fed from the west-edge port, since a tree started at the port ran 7 to 8 buffers deep along the strip (R005). The
+``aclk`` tree serves only the register block at the west end of the strip and gets the root delay noted above.
+
+Inside a lane one tree starts at the clock pin and the clock gates sit in it. The SRAM clock pins have a branch of
+their own from the pin, timed to reach the memories 150 ps before the registers: their inputs have setup to spare,
+while on the register tree they took 500 hold misses (R003, R004).
 
 Scan
 ====
