@@ -699,7 +699,7 @@ doc/design_review.rst maps each reviewed fault to the run that covers it.
      - measured
      - target
    * - runs passing
-     - 11 of 11, about 11 s
+     - 12 of 12, 21.6 s on a loaded host
      - all, under 40 s
    * - sustained elements a cycle (``+test=workload``)
      - 7.909
@@ -711,10 +711,11 @@ doc/design_review.rst maps each reviewed fault to the run that covers it.
      - 6 cycles
      - at most 7
 
-Coverage and mutants are judged by ``signoff run --only coverage,mutants`` on each level, with the runs of commit
-9ab0b29. The lane is tested where it stands, so both levels use the top's bench.
+Coverage and mutants are judged by ``signoff run --only coverage,mutants`` on each level. The lane is tested where
+it stands, so both levels use the top's bench. Coverage comes from the runs of commit 9ab0b29, mutants from the bench
+with the steady-frees sweep below (``--only mutants`` on both levels, same draw as before it).
 
-.. list-table:: Coverage and mutants (commit 9ab0b29)
+.. list-table:: Coverage and mutants
    :header-rows: 1
    :widths: 25 20 20 35
 
@@ -725,19 +726,33 @@ Coverage and mutants are judged by ``signoff run --only coverage,mutants`` on ea
    * - ``obelisk_pfu``
      - 99.65%
      - 99.58%
-     - 28 of 30, 19 of 20
+     - 28 of 30, 20 of 20
    * - ``pfu_lane``
      - 100%
      - 100%
-     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
 
-The only uncovered line is the kernel state machine's ``default`` arm, which no state code reaches. The surviving
-mutants are bit 21 of a 32-bit miss counter (2**21 misses are beyond a short run), a redundant term of ``idle``, the
-early free of a slot whose count is one (it only moves an allocation by a cycle, which this specification does not
-time), and a head-buffer reload on a partial fetch that rewrites the same bits. The CI runs of commit b85b0f8, with the
-assertions built in, catch the same counts; the top's surviving control mutant there inverts the decrement of bit 7
-of a slot's 10-bit reference count in lane 6, which matters only once one line holds 128 or more references, more
-than any run builds up. None of these survivors has a test yet.
+The only uncovered line is the kernel state machine's ``default`` arm, which no state code reaches.
+
+The early free of a slot whose count is one was the survivor on both levels (the compare mutated in every lane, and
+bit 7 of the count's decrement in lane 6, which makes that slot's count step by 129 a use, so it never reads one).
+The third sweep of ``+test=exhaust`` catches both. Each line lies in a row of its own and is read twice from one word,
+so the second use comes from the kept word and no fill delays the pop that frees the slot. The consumers take one
+element every 5 cycles, so each lane must request a line exactly every 10 cycles, which the bench checks over 132
+allocations a lane (all 128 slots). A slot freed a cycle late breaks that pace.
+
+Three survivors have no test, and we keep the logic:
+
+- Bit 21 of lane 0's miss counter held at 0 shows only after 2,097,152 misses in one lane, about a hundred times the
+  longest run (``+test=workload``, 20,340 cycles).
+- The "no tag outstanding" term of ``idle`` is implied by the others. A tag is outstanding only for a miss whose
+  element has not been delivered, so the owning lane's count of indices sent less elements delivered is above zero
+  and ``idle`` is already 0. A core reset clears the counts and moves every outstanding tag to the drain vector, and
+  draining tags do not clear ``idle``. The term states the register's definition directly.
+- The head-buffer reload of entry 0 of an even word on a partial fetch (lane ``read_mask``) matters only on the second
+  fetch of a word first fetched in part, after a miss-queue stall. Entry 0 then leaves the head buffer at least 8
+  cycles after the stall ends, while the rest of the word is written and fetched within 6, so the reload rewrites a
+  valid, unread entry with the same bits. This count rests on reading the RTL, not on a targeted run.
 
 The RTL's own assertions (``PFU_ASSERTIONS``) are built by ``make sim`` and by sign-off's bench and gate-level runs
 (the designs' bench defines). The bench holds them off until the power-on reset has acted, eight edges in, since

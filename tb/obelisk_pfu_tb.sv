@@ -826,17 +826,38 @@ module obelisk_pfu_tb;
   // of cycles, so each allocation waits for the slot that the consumer frees next, at least once round all the
   // slots. Line k < 128 is read uses[k % uses.size()] times, later lines once, so that the lookup stage is never
   // busy with hits when a slot comes free.
-  task automatic sweep_slots(logic [31:0] offset, int uses [$], int lines, int period, string what);
+  //
+  // With steady set, every line lies in a row of its own, so no row mates reorder the coalescer, and is read twice
+  // in one word. The second use is served from the kept word, so no fill delays the pop that frees the slot. Each
+  // allocation follows that pop by one cycle and the pops come two periods apart, so every lane's requests must
+  // too. A slot freed a cycle late shows as uneven gaps.
+  task automatic sweep_slots(logic [31:0] offset, int uses [$], int lines, int period, bit steady, string what);
     logic [31:0] indices [LANES][$];
+    logic [31:0] line_step;
+    logic [31:0] misses_before [LANES];
+    int line_owner [logic [41:0]];
+    int first_request;
     longint requests_before;
     int waited;
     requests_before = u_memory.requests;
+    first_request = u_memory.request_log.size();
+    line_step = steady ? 32'd512 : 32'd16;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(reg_misses(lane), misses_before[lane]);
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       u_checker.ready_percent[lane] = 0;
       for (int line = 0; line < lines; line++) begin
-        for (int use_number = 0; use_number < ((line < 128) ? uses[line % uses.size()] : 1); use_number++) begin
-          indices[lane].push_back(offset + 32'(lane) * 32'h0010_0000 + 32'(line) * 32'd16
-                                  + 32'((line + 7 * use_number) % 16));
+        logic [31:0] first_index;
+        first_index = offset + 32'(lane) * 32'h0010_0000 + 32'(line) * line_step;
+        line_owner[line_of(byte_address(u_checker.kernel_base, first_index))] = lane * lines + line;
+        if (steady) begin
+          indices[lane].push_back(first_index + 32'(2 * (line % 8)));
+          indices[lane].push_back(first_index + 32'(2 * (line % 8) + 1));
+        end else begin
+          for (int use_number = 0; use_number < ((line < 128) ? uses[line % uses.size()] : 1); use_number++) begin
+            indices[lane].push_back(first_index + 32'((line + 7 * use_number) % 16));
+          end
         end
       end
       while (indices[lane].size() % 8 != 0) begin
@@ -862,6 +883,12 @@ module obelisk_pfu_tb;
       @(posedge clk);
       waited++;
     end
+
+    // The period is kept until the last line has been requested, so the steady phase runs to the end.
+    while (steady && u_memory.requests - requests_before < longint'(8 * lines) && waited < 8000) begin
+      @(posedge clk);
+      waited++;
+    end
     u_checker.ready_period = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       u_checker.ready_percent[lane] = 100;
@@ -870,8 +897,50 @@ module obelisk_pfu_tb;
     wait_memory_quiet(500, what);
     if (u_memory.requests - requests_before != longint'(8 * lines)) begin
       fail($sformatf("%s: %0d reads for %0d lines", what, u_memory.requests - requests_before, 8 * lines));
+    end else if (steady) begin
+      check_steady_requests(line_owner, first_request, misses_before, lines, 2 * period, what);
     end
     $display("INFO %s: %0d lines a lane in %0d cycles", what, lines, waited);
+  endtask
+
+  // Lines 0 to 127 fill the slots while the outputs are held and the next few are allocated from the element
+  // credits, so gaps are checked from line STEADY_FIRST_LINE on. The lines checked must span all 128 slots.
+  localparam int STEADY_FIRST_LINE = 140;
+  localparam int STEADY_LINES = STEADY_FIRST_LINE + 132;
+
+  task automatic check_steady_requests(int line_owner [logic [41:0]], int first_request,
+                                       logic [31:0] misses_before [LANES], int lines, int gap_expected, string what);
+    longint request_cycle [LANES][];
+    int uneven;
+    for (int lane = 0; lane < LANES; lane++) begin
+      request_cycle[lane] = new[lines];
+      foreach (request_cycle[lane][line]) begin
+        request_cycle[lane][line] = -1;
+      end
+    end
+    for (int i = first_request; i < u_memory.request_log.size(); i++) begin
+      if (line_owner.exists(u_memory.request_log[i].line)) begin
+        int owner;
+        owner = line_owner[u_memory.request_log[i].line];
+        request_cycle[owner / lines][owner % lines] = u_memory.request_log[i].cycle;
+      end
+    end
+    uneven = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int line = STEADY_FIRST_LINE; line < lines; line++) begin
+        longint gap;
+        gap = request_cycle[lane][line] - request_cycle[lane][line - 1];
+        if (request_cycle[lane][line] < 0 || request_cycle[lane][line - 1] < 0 || gap != longint'(gap_expected)) begin
+          uneven++;
+          if (uneven <= 8) begin
+            fail($sformatf("%s: lane %0d requests line %0d (slot %0d) %0d cycles after line %0d, expected %0d", what,
+                           lane, line, (misses_before[lane] + 32'(line)) % 128, gap, line - 1, gap_expected));
+          end
+        end
+      end
+    end
+    $display("INFO %s: %0d lanes, lines %0d to %0d, %0d uneven request gaps", what, LANES, STEADY_FIRST_LINE,
+             lines - 1, uneven);
   endtask
 
   // Slots are allocated in order from the core reset, so MISSES_k gives lane k's next slot. New lines bring lane k
@@ -1038,13 +1107,17 @@ module obelisk_pfu_tb;
     restart_kernel(EXHAUST_BASE);
     u_memory.latency_min = 40;
     u_memory.latency_max = 40;
-    sweep_slots(32'h0600_0000, '{1}, 296, 10, "exhaust slot sweep, one use a line");
+    sweep_slots(32'h0600_0000, '{1}, 296, 10, 0, "exhaust slot sweep, one use a line");
 
     // Seven lines in a pattern of 16, 1, 1, 2, 1, 1 and 1 uses. Lane k starts k slots after lane 0, so between them
     // the lanes bring nearly every slot each place of the pattern.
     restart_kernel(EXHAUST_BASE);
     stagger_slots(32'h0670_0000, "exhaust slot stagger");
-    sweep_slots(32'h0680_0000, '{16, 1, 1, 2, 1, 1, 1}, 296, 4, "exhaust slot sweep, mixed uses");
+    sweep_slots(32'h0680_0000, '{16, 1, 1, 2, 1, 1, 1}, 296, 4, 0, "exhaust slot sweep, mixed uses");
+
+    // every slot freed by a pop at a steady pace
+    restart_kernel(EXHAUST_BASE);
+    sweep_slots(32'h0700_0000, '{2}, STEADY_LINES, 5, 1, "exhaust slot sweep, steady frees");
 
     // tags, coalescer and credits exhausted: 192 lines, slow memory, slow credit return
     restart_kernel(EXHAUST_BASE);
