@@ -29,10 +29,14 @@ set grt_extra_args {-allow_congestion -congestion_iterations 5}
 # With overflow left, the router takes the double spacing of the tree's nets away one net a round, and restarts its
 # overflow iterations each time (four rounds and 18 nets in 27 minutes), so the rules go before the route.
 set grt_drop_ndr 1
+# Setup repair on the global route's parasitics stayed in its first iteration for over 35 minutes with 981 failing
+# endpoints, in this pass as in the first, so the top repairs on placement parasitics after its global route.
+set grt_repair_parasitics placement
 
 # DETAILED ROUTE
-# Three passes only: the overflow above leaves markers that no further pass would clear.
-set route_end_iteration 3
+# Two passes only: the overflow above leaves markers that no further pass would clear, and this pass is routed for a
+# first whole sign-off run.
+set route_end_iteration 1
 
 # FILL
 # Each threshold voltage has fillers of its own, since a filler must continue its neighbours' implant.
