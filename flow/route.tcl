@@ -31,13 +31,15 @@ if {$step eq "global"} {
 
   # TIMING REPAIR
   # Each repair moves cells, and only the nets that the legalizer touched are routed again.
-  estimate_parasitics -$grt_repair_parasitics
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.repair_congestion.rpt {*}$grt_extra_args
+  if {$grt_repair} {
+    estimate_parasitics -$grt_repair_parasitics
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.repair_congestion.rpt {*}$grt_extra_args
+  }
   check_placement -verbose
   global_connect
 
