@@ -148,3 +148,63 @@ area is standard-cell area in um2.
      - 
      - 2,230 markers, 98 LVS shorts
      - 4,207.5 um2 cells, 54.0%
+   * - R007
+     - 1aef1ed
+     - pfu_lane
+     - clock tree
+     - +45.7
+     - 0
+     - +12.1
+     - 
+     - 
+     - 24,794 cells
+   * - R007
+     - 1aef1ed
+     - pfu_lane
+     - global route
+     - +20.1
+     - 0
+     - +11.8
+     - 0
+     - 
+     - 24,968 cells
+   * - R007
+     - 5f06b1a
+     - pfu_lane
+     - detailed route (five passes), finished database, whole sign-off run
+     - -15.8
+     - -220
+     - +4.1
+     - 
+     - 11 markers, 1 LVS short
+     - 7,425 um2 with memories, 54%
+   * - R008
+     - 4bf7c58
+     - obelisk_pfu
+     - placement (lane views of R007's global route)
+     - -100.2
+     - -272.9
+     - -4.9
+     - 15,770 (trial)
+     - 
+     - 
+   * - R008
+     - 4bf7c58
+     - obelisk_pfu
+     - clock tree
+     - -25.2
+     - -322.9
+     - -17.9
+     - 
+     - 
+     - 32,835 cells
+   * - R008
+     - 5f06b1a
+     - obelisk_pfu
+     - global route, overflow left in, no repair
+     - -291.5
+     - -37,801.4
+     - -100.6
+     - 12,943
+     - 
+     - 

@@ -16,24 +16,26 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Figures come from the run or commit named beside them (records in [runs/](runs/README.rst)); this table stands as of
-commit 1a96b9c (the lane's first whole sign-off run, R006). The design is **not signed off**: the lane has a GDS and a whole sign-off run on its first routed pass, which leaves router markers, shorts, deck errors and a 13.6 ps setup miss open (R006); the top is placed with its clock tree but not routed (R005).
+commit 5f06b1a (the lane's second whole sign-off run, R007, and the top's second pass, R008). The design is **not
+signed off**: the lane's second routed pass leaves 11 router markers, one short and a 15.8 ps setup miss open (R007);
+the top has its clock tree and a global route with 12,943 overflows, and no detailed route yet (R008).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C | lane -13.6 ps at SS on 2 of 12,700 endpoints, +134.7 ps at TT (sign-off, first routed pass); top -91.3 ps after its clock tree, -517.7 ps at its first global route with overflow left in | R006, R005 |
-| hold at SS and FF | met | lane +4.9 ps at FF, +23.9 ps at SS (sign-off, both modes); top +9.4 ps at FF after its tree, -195.2 ps at its first global route | R006, R005 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C | lane -15.8 ps at SS on 25 of 12,700 endpoints, +137.9 ps at TT (sign-off, second routed pass); top -25.2 ps after its clock tree, -291.5 ps at its global route with 12,943 overflows left in | R007, R008 |
+| hold at SS and FF | met | lane +4.1 ps at FF, +20.0 ps at SS (sign-off, both modes); top -17.9 ps at FF after its tree, -100.6 ps at its global route | R007, R008 |
 | sustained throughput | at least 7.0 elements a cycle | 7.909 | bench `+test=workload`, commit 9e94643 |
 | resident throughput | 8 elements a cycle | 8.000 | bench `+test=resident`, commit 9e94643 |
 | fill to element | at most 7 cycles | 6 | bench `+test=latency`, commit 9e94643 |
 | lane size | about 22,000 cells, 9 SRAMs | 20,449 cells at synthesis (`WINDOW_DEPTH` 48), 24,979 after its tree and global route | R001, R004 |
 | top's own logic | about 17,000 cells | 22,564 cells at synthesis | R001 |
-| partition utilization | 54% (routed) | 54.0% routed (lane) | R006 |
-| top outline | 2:1 | 570.24 x 285.12 um | R002 |
+| partition utilization | 54% (routed) | 54% routed (lane, 7,425 um2 with memories) | R007 |
+| top outline | 2:1 | 570.24 x 285.12 um, strip 36.72 um | R002, R008 |
 | coverage | 90% of lines and branches | top 99.65% and 99.58%, lane 100% and 100% | `signoff --only coverage`, commit 9ab0b29 |
-| mutants | 26 of 30, 14 of 20 in control | top 28 and 19, lane 29 and 19 | `signoff --only mutants`, commit 9ab0b29 |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 20, lane 30 and 19 | `signoff --only mutants`, commit 3c852d3; lane also R007 |
 | channels | at most 12 um | 11.664 um between columns, 10.8 um between rows | commit ba074ba |
-| SLVT share | at most 35% of cells | lane 0.3% routed; top 1.0% after its tree | R006, R005 |
-| static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane 0.47% (3.28 mV, typical, supplies at its M5 pins); top not measured | R006 |
+| SLVT share | at most 35% of cells | lane 0.1% routed; top 0.8% after its tree | R007, R008 |
+| static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane 0.45% (3.18 mV on VSS, typical, supplies at its M5 pins); top not measured | R007 |
 | kit update ECO | at most 10% of cells changed | not started; banned cells 5.43% (lane), 7.29% (top) of the first netlists | R001 |
 
 ## What is closed and what is open
@@ -48,14 +50,20 @@ RTL freeze: the RTL is frozen at commit 9ab0b29 (its RTL last changed in 35edafd
 reason from a report, a review finding or a failing test, given in its commit. The frozen lane's outline at 54%
 utilization is 127.008 x 112.32 um, and the die is 570.24 x 285.12 um (doc/plan.rst, RTL freeze).
 
-In progress: the lane is routed in a first pass and has a GDS, views and a whole sign-off run ([runs/R006](runs/R006-lane-first-signoff.rst)); gate-level simulation, equivalence, crossings, antennas, the grid, IR drop and the constraints' checks pass on it, while its route stopped after three passes with 2,230 markers ([runs/R004](runs/R004-lane-memory-clocks-and-scan-order.rst)), which leaves routing, LVS shorts and deck errors open, with a 13.6 ps setup miss, scan-enable slew and one clock pin's slew. The top is placed and has its clock tree; its first global route overflows just below
-the south-row lanes, where each lane's 926 pins stand within 89 um of its south edge, and its timing at global route
-is far from met ([runs/R005](runs/R005-top-clock-tree-and-congestion.rst), which names the fixes: spread the lane's
-pins, use the height left above the north row for the strip, and rebuild the top's register tree).
+In progress: the lane's second pass spreads its pins over the whole south edge and routes in five passes to 11
+markers ([runs/R007](runs/R007-lane-spread-pins.rst)). Its whole sign-off run passes everything but routing (11
+markers), LVS (one short) and setup (-15.8 ps at SS on 25 endpoints into the reuse window's clock gate enables); the
+deck, slew, port buffers, clock slew, IR drop (0.45%) and mutants (30 of 30) pass. The top's second pass
+([runs/R008](runs/R008-top-second-pass.rst)) takes a 36.72 um strip over the lanes' spread pins: its global route
+overflow fell from 53,732 to 12,943, and its setup after the tree from -91.3 to -25.2 ps. Its register tree still
+spreads its registers over 222 ps, which leaves hold misses that repair could not mend, and a step that delays the
+early leaves is written and tried but not yet in a run. The top has its global route; its detailed route, GDS and
+whole sign-off run are not done at this commit.
 
-Open: the top's route, GDS and sign-off run; routing of the lane without markers, and its setup, slew and
-short misses; flat timing, scan shift and the IR-drop sum on routed data of both levels; the kit-update ECO. The
-mutants that survive the bench (doc/plan.rst) have no test yet. Every open item stands in
+Open: the top's timing and route (register tree, fill-bus congestion, repair after the global route), the lane's
+last markers, short and setup miss (a scripted repair on the routed database), flat timing and the IR-drop sum on
+routed data of both levels, and the kit-update ECO. Three mutants survive the bench, for reasons given in
+doc/plan.rst. Every open item stands in
 [signoff/pending](signoff/pending) with its reason.
 
 ## Using the repository
