@@ -37,9 +37,9 @@ set grt_repair_parasitics placement
 set grt_repair 0
 
 # DETAILED ROUTE
-# Two passes only: the overflow above leaves markers that no further pass would clear, and this pass is routed for a
-# first whole sign-off run.
-set route_end_iteration 1
+# One pass only: the overflow above leaves markers that no further pass would clear, and this pass is routed for a
+# first whole sign-off run. On six threads the first pass had reached 80% with 19,307 markers after 55 minutes.
+set route_end_iteration 0
 
 # FILL
 # Each threshold voltage has fillers of its own, since a filler must continue its neighbours' implant.
