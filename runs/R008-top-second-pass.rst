@@ -93,5 +93,93 @@ the global router's incremental update::
 This pass therefore routes without repair after the global route (``grt_repair 0`` for the top), in 672 s, with no
 antenna violation.
 
-Not done at this record's commit: the detailed route, the finished database and GDS, and the sign-off run of this
-pass.
+Detailed route and finished database
+------------------------------------
+
+A first attempt with two passes on six threads had its first pass at 80% with 19,307 markers after 55 minutes and
+was stopped. One pass on ten threads (commit 68a8197) took 2,429 s::
+
+    route: 34044 router violations, 0 antenna violations
+
+Nearly all the markers lie in the strip (y below 40 um) between x = 100 and 300 um, where the global route
+overflowed, mostly on M2 to M4 (13,131, 7,515 and 6,885): shorts (6,311), end-of-line keep-outs and spacing. The
+finishing stage (236 s) wrote the database, netlist, SPEF and GDS; the GDS holds the lane's layout from R007's GDS
+(310,244 shapes in ``pfu_lane``). The streamer warned that it found no LEF macro for ``pfu_lane``, since the lane's
+LEF is passed by a relative path that KLayout reads from the DEF's folder; the merged GDS supplies the cell. With the
+flow's extraction (``build/obelisk_pfu/reports/6_final.timing.txt``)::
+
+    slow_setup_wns -425.9
+    fast_hold_wns -171.7
+    setup_tns -70340.2
+    hold_tns -18590.4
+
+Sign-off
+--------
+
+``signoff run signoff/obelisk_pfu.toml -j 10 --record`` at commit 68a8197 on 2026-12-21, with the lane's final views
+and GDS of R007, and the bump feed points written by ``scripts/bump_sources.py`` from this database. The verdict::
+
+    SIGNOFF FAIL obelisk_pfu (not signed off): 6 passed; failed: gatesim, size, crossings, placement, grid, antenna,
+    power, corners, parasitics, sdc, constrained, exceptions, record; open: equiv, rtl, structure, macros, routing,
+    ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults
+
+The run took 6,986 s on ten jobs (drc 337 of the die's 1,682 windows, routing in tiles)
+
+Checks that failed only on a pending row from before the route, which had gone stale, pass on this layout: size,
+antenna (the kit has no antenna rules), gate-level simulation of the synthesized and final netlists (24 items),
+grid, placement, power (422.0 mW at TT, each lane at its own run's 50.23 mW), parasitics, corners, crossings, sdc,
+constrained, exceptions and record. Those rows are gone. What fails, each now in
+signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - structure
+     - ``scan_out[32]`` has drivers that can fight; the AXI response codes (constant) and address bits 1:0 (unread),
+       which the specification defines so, are now listed under ``[[allow]]``
+   * - equiv, rtl
+     - 1 of 6,860 registers, ``read_data[19]_reg``, has a next state that differs from the synthesized netlist and
+       the RTL; 58 lane inputs are undecided beside it. Gate-level simulation of the same netlist passes every run.
+       The cause is not found yet.
+   * - macros
+     - the lane's LEF that the top was built with (global route of R007) differs from the final one in its
+       implant-layer obstructions (11 items)
+   * - lvs
+     - 856 shorts, the router's among them (VDD to VSS too)
+   * - electrical
+     - slew over 320 ps on 609 pins at SS (worst 734 ps), one pin 0.2 fF over its load limit
+   * - slack
+     - setup -425.9 ps at SS (718 of 20,472 endpoints, ``noc_req_addr[20]_reg`` to ``noc_req_addr[4]_reg``), hold
+       -154.2 ps at FF (641 endpoints, ``base[33]_reg`` to ``cfg_base[33]_reg``), output hold to ``scan_out[35]``
+       -91.7 ps at FF
+   * - routing
+     - 39 of 43 rule items: shorts, cut spacing, end-of-line and corner spacing from the router's markers
+   * - drc
+     - 22 of 25 judged rule items in 337 windows, mostly M4 bends and spacing (1,800, 1,412 and 904) in the strip at
+       x = 130 to 305 um
+   * - ir
+     - VDD 9.68% (67.8 mV at ``u_lane1``), VSS 38.5% (270 mV in the strip at 207.8, 35.6 um), from 264 and 220 feed
+       points, on a layout with VDD-to-VSS shorts
+   * - clocks
+     - port skew 199.3 ps at SS on 70 of 1,850 port registers (``elem_valid[4]_reg`` at 1,074 ps against a mean of
+       874 ps), clock slew 178.8 ps at TT on 44 pins: the tree's late leaves
+   * - levels
+     - the lane has not passed a whole run at its own level (R007)
+
+Project checks on both routed levels (``make checks``): scan shift passes through all 36 chains of the final
+netlists (1,474 flops in each lane chain, 2,216, 2,216, 2,214 and 214 in the top's), the four-state reset check
+passes, and the targets pass (SLVT 0.3% lane and 0.8% top, utilization 54.0%, channels 10.80 to 11.66 um, 2:1,
+pin sides and orders), except the IR-drop sum: VDD 10.08% and VSS 38.99% against 2.5%. Flat timing across both levels with sign-off's extraction of each and propagated
+clocks reads -563.9 ps of setup at SS and -154.2 ps of hold at FF, and 5 nets on ``scan_out[32]`` lack parasitics:
+the netlist holds an internal net named like the port beside the port's own net, which is also why structure
+finds two drivers there.
+
+The layout picture of the GDS (M6 to M9 hidden):
+
+.. image:: img/R008_obelisk_pfu_final.png
+
+Next pass, from these figures: the leaf balance in the tree (commit 8fdb68d), repair after the global route on a
+route that the legalizer does not crash, the fill bus's congestion at x = 100 to 300 um, a unique name for the
+chain's old port net, and the lane LEF of the final stage for the top's build.

@@ -208,3 +208,13 @@ area is standard-cell area in um2.
      - 12,943
      - 
      - 
+   * - R008
+     - 68a8197
+     - obelisk_pfu
+     - detailed route (one pass), finished database, whole sign-off run
+     - -425.9
+     - -58,660
+     - -154.2
+     - 
+     - 34,044 markers, 856 LVS shorts
+     - 

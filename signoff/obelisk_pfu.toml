@@ -83,6 +83,17 @@ name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # SCAN
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY (doc/interface.rst, Registers), so both response codes are tied to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are 32-bit words at 12-bit byte addresses whose bits 1:0 are ignored (doc/interface.rst, Registers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -7,7 +7,7 @@ to eight a cycle. It is built in ASAP7 at 850 MHz as eight copies of one hardene
 SRAMs) under a top level (`obelisk_pfu`) that holds the coalescer, the tag tracker, the response router, the index
 distributor, the AXI4-Lite registers and the element ports.
 
-![top level after its clock tree](runs/img/R005_obelisk_pfu_cts.png)
+![top level, first routed pass](runs/img/R008_obelisk_pfu_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and
@@ -16,26 +16,27 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Figures come from the run or commit named beside them (records in [runs/](runs/README.rst)); this table stands as of
-commit 5f06b1a (the lane's second whole sign-off run, R007, and the top's second pass, R008). The design is **not
-signed off**: the lane's second routed pass leaves 11 router markers, one short and a 15.8 ps setup miss open (R007);
-the top has its clock tree and a global route with 12,943 overflows, and no detailed route yet (R008).
+commit 68a8197 (the lane's second whole sign-off run, R007, and the top's first routed pass with its whole sign-off
+run, R008). The design is **not signed off**: the lane's second routed pass leaves 11 router markers, one short and a
+15.8 ps setup miss open (R007); the top is routed once over 12,943 global-route overflows and fails routing, DRC,
+LVS, timing and IR drop (R008).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C | lane -15.8 ps at SS on 25 of 12,700 endpoints, +137.9 ps at TT (sign-off, second routed pass); top -25.2 ps after its clock tree, -291.5 ps at its global route with 12,943 overflows left in | R007, R008 |
-| hold at SS and FF | met | lane +4.1 ps at FF, +20.0 ps at SS (sign-off, both modes); top -17.9 ps at FF after its tree, -100.6 ps at its global route | R007, R008 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C | lane -15.8 ps at SS on 25 of 12,700 endpoints, +137.9 ps at TT (sign-off, second routed pass); top -425.9 ps at SS (sign-off, first routed pass, no repair after global route), flat across both levels -563.9 ps | R007, R008 |
+| hold at SS and FF | met | lane +4.1 ps at FF, +20.0 ps at SS (sign-off, both modes); top -154.2 ps at FF (sign-off), flat -154.2 ps at FF | R007, R008 |
 | sustained throughput | at least 7.0 elements a cycle | 7.909 | bench `+test=workload`, commit 9e94643 |
 | resident throughput | 8 elements a cycle | 8.000 | bench `+test=resident`, commit 9e94643 |
 | fill to element | at most 7 cycles | 6 | bench `+test=latency`, commit 9e94643 |
-| lane size | about 22,000 cells, 9 SRAMs | 20,449 cells at synthesis (`WINDOW_DEPTH` 48), 24,979 after its tree and global route | R001, R004 |
-| top's own logic | about 17,000 cells | 22,564 cells at synthesis | R001 |
+| lane size | about 22,000 cells, 9 SRAMs | 20,449 cells at synthesis (`WINDOW_DEPTH` 48), 24,968 after its tree and global route | R001, R007 |
+| top's own logic | about 17,000 cells | 22,564 cells at synthesis, 32,835 after its tree | R001, R008 |
 | partition utilization | 54% (routed) | 54% routed (lane, 7,425 um2 with memories) | R007 |
 | top outline | 2:1 | 570.24 x 285.12 um, strip 36.72 um | R002, R008 |
 | coverage | 90% of lines and branches | top 99.65% and 99.58%, lane 100% and 100% | `signoff --only coverage`, commit 9ab0b29 |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 20, lane 30 and 19 | `signoff --only mutants`, commit 3c852d3; lane also R007 |
 | channels | at most 12 um | 11.664 um between columns, 10.8 um between rows | commit ba074ba |
-| SLVT share | at most 35% of cells | lane 0.1% routed; top 0.8% after its tree | R007, R008 |
-| static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane 0.45% (3.18 mV on VSS, typical, supplies at its M5 pins); top not measured | R007 |
+| SLVT share | at most 35% of cells | lane 0.3%, top 0.8% (routed) | R007, R008 |
+| static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane 0.45% (3.18 mV on VSS, typical, supplies at its M5 pins); top 9.68% VDD and 38.5% VSS from the bumps on its first routed pass, with VDD-to-VSS shorts; sums 10.08% and 38.99% | R007, R008 |
 | kit update ECO | at most 10% of cells changed | not started; banned cells 5.43% (lane), 7.29% (top) of the first netlists | R001 |
 
 ## What is closed and what is open
@@ -57,12 +58,17 @@ deck, slew, port buffers, clock slew, IR drop (0.45%) and mutants (30 of 30) pas
 ([runs/R008](runs/R008-top-second-pass.rst)) takes a 36.72 um strip over the lanes' spread pins: its global route
 overflow fell from 53,732 to 12,943, and its setup after the tree from -91.3 to -25.2 ps. Its register tree still
 spreads its registers over 222 ps, which leaves hold misses that repair could not mend, and a step that delays the
-early leaves is written and tried but not yet in a run. The top has its global route; its detailed route, GDS and
-whole sign-off run are not done at this commit.
+early leaves is written and tried but not yet in a run. Repair after the global route stalls on its parasitics and
+crashes the legalizer on placement parasitics, so the top is routed once without it, over its overflow: 34,044
+router markers, a GDS and a whole sign-off run that fails routing, DRC, LVS (856 shorts), timing (-425.9 ps setup,
+-154.2 ps hold), clock skew at its ports, slew and IR drop, and one register (``read_data[19]_reg``) whose next state
+the equivalence check finds different from the synthesized netlist while gate-level simulation passes. On both
+routed levels the scan shift passes through all 36 chains, the four-state reset check passes, and flat timing reads
+-563.9 ps of setup and -154.2 ps of hold.
 
-Open: the top's timing and route (register tree, fill-bus congestion, repair after the global route), the lane's
-last markers, short and setup miss (a scripted repair on the routed database), flat timing and the IR-drop sum on
-routed data of both levels, and the kit-update ECO. Three mutants survive the bench, for reasons given in
+Open: the top's timing and route (register tree, fill-bus congestion, repair after the global route, the
+``scan_out[32]`` net name, the ``read_data[19]`` equivalence difference, the grid's drop from the bumps), the lane's
+last markers, short and setup miss (a scripted repair on the routed database), and the kit-update ECO. Three mutants survive the bench, for reasons given in
 doc/plan.rst. Every open item stands in
 [signoff/pending](signoff/pending) with its reason.
 
