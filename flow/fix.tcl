@@ -120,9 +120,50 @@ foreach inst $added {
   }
 }
 
+# PINS WITHOUT ACCESS
+# The route of this stage can stop on a pin of a cell that it did not touch (DRT-1231, no access point); a route run
+# on in the same session after that stop keeps the stopped route's wiring (R009: 1,164 markers carried into the next
+# attempt). So the stage stops instead, names the pin in $out/5_3_fix.unwire, and flow/fix_loop.sh starts it again
+# from the routed database, with the named pins' nets unwired up front. flow/<level>/fix_unwire.txt holds the pins
+# that earlier runs of the same inputs found, so that a rebuild need not stop on them again.
+proc read_pin_list {path} {
+  set pins {}
+  if {[file exists $path]} {
+    set stream [open $path]
+    foreach line [split [read $stream] "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || [string match #* $line]} continue
+      lappend pins $line
+    }
+    close $stream
+  }
+  return $pins
+}
+
+proc pin_net {block pin} {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "fix: no net on $pin, which has no access point"
+  }
+  return [$iterm getNet]
+}
+
+set unwire_file $out/5_3_fix.unwire
+foreach pin [concat [read_pin_list flow/$level/fix_unwire.txt] [read_pin_list $unwire_file]] {
+  set net [pin_net $block $pin]
+  puts "fix: $pin had no access point in an earlier route, its net [$net getName] is routed again"
+  if {$net ni $reroute} {
+    lappend reroute $net
+  }
+}
+
 # ROUTE AGAIN
-# A pin that still has no access point stops the router with DRT-1231. Its net loses its wires too and the route is
-# run again, at most three times.
+# The stage runs the router up to its own last iteration, past the level's, since it starts from a nearly clean route
+# and its late iterations touch only the windows with markers.
+set fix_route_end_iteration 8
 proc destroy_wires {nets} {
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -134,26 +175,21 @@ proc destroy_wires {nets} {
 destroy_wires $reroute
 puts "fix: [llength $reroute] nets routed again"
 global_route -end_incremental
-set log $out/logs/5_3_fix.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out/reports/5_3_fix.drc.rpt -droute_end_iter $route_end_iteration \
-    -verbose 1} message]} break
-  set stream [open $log]
+if {[catch {detailed_route -output_drc $out/reports/5_3_fix.drc.rpt -droute_end_iter $fix_route_end_iteration \
+  -verbose 1} message]} {
+  set stream [open $::env(FIX_LOG)]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
   close $stream
-  if {$attempt >= 3 || ![llength $pins]} {
+  if {![llength $pins]} {
     error "fix: detailed route failed: $message"
   }
-  set pin [lindex $pins end]
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  set stream [open $unwire_file a]
+  foreach {match pin} $pins {
+    puts "fix: $pin has no access point; the stage starts again with its net unwired"
+    puts $stream $pin
   }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "fix: no net on $pin, which has no access point"
-  }
-  puts "fix: $pin has no access point, its net [[$iterm getNet] getName] is routed again"
-  destroy_wires [list [$iterm getNet]]
+  close $stream
+  exit 3
 }
 global_connect
 
