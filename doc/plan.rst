@@ -459,7 +459,7 @@ Floorplan
 The die is a 2:1 rectangle of 570.24 x 285.12 um (R002), fixed with the lane outline at RTL freeze. Two rows of four
 lane partitions stand above a strip along the south edge, all unmirrored. Column c holds lane 2c in the south row
 and lane 2c+1 in the north row. The north row stands against the core's north edge, and the strip takes all the
-height below the south row, 50.76 um. The strip holds the top's logic, its port registers and repeaters.
+height below the south row, 50.76 um from the die edge, of which 49.68 um are rows above the 1.08 um core margin. The strip holds the top's logic, its port registers and repeaters.
 
 .. list-table:: Die
    :header-rows: 1
@@ -468,7 +468,8 @@ height below the south row, 50.76 um. The strip holds the top's logic, its port 
    * - direction
      - sum
    * - width
-     - 12 + 4 x 127.008 + 3 x 12 + 12 = 568.0 um, rounded up with the height to a 2:1 die of whole rows
+     - 13.608 + 4 x 127.008 + 3 x 11.664 + 13.608 = 570.24 um (edge margin, lanes, column channels, edge margin);
+       the first sum with 12 um channels gave 568.0 um, rounded up with the height to a 2:1 die of whole rows
    * - height
      - 50.76 + 120.96 + 112.32 + 1.08 = 285.12 um (strip from the die edge, row pitch, north lane, core margin)
    * - column pitch
@@ -1161,7 +1162,4 @@ The RTL is frozen at commit 9ab0b29, whose RTL last changed in commit 35edafd. F
 reason from a report, a review finding or a failing test, written in its commit message. At 54% utilization the
 frozen lane gives an outline of 127.008 x 112.32 um (core 124.848 x 110.16 um), sized as above, and the top a 2:1
 die of 570.24 x 285.12 um with channels of 11.664 um between columns and 10.8 um between rows (R002, commit
-ba074ba).
-
-Sign-off's checks on routed layouts (timing with extracted parasitics, power, IR drop, DRC, LVS) have not run yet,
-because neither level is routed.
+ba074ba). The row channel is 8.64 um since the second top floorplan (R013), which gave the difference to the strip.
