@@ -53,14 +53,78 @@ puts "fix: [llength $reroute] nets in the detailed route's markers"
 # on a routed database crashed in the router's callback (Signal 11 in grt::GlobalRouter::addDirtyNet).
 global_route -start_incremental
 
+# M1 MARKERS BETWEEN ABUTTING CELLS
+# An M1 spacing marker between the pins of two abutting cells came back after every route of their nets (R009, R015:
+# _15223_ and _17134_ where a MAJIxp5 meets a NAND5xp2). The eastern cell moves one site east where that site is
+# free, else the western one one site west, and every net of the moved cell is routed again.
+proc site_is_free {block x0 x1 y0 y1} {
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set stream [open $out/reports/5_2_route.drc.rpt]
+set markers [read $stream]
+close $stream
+set pattern {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer M1\M}
+foreach {match sources x0 y0 x1 y1} [regexp -all -inline $pattern $markers] {
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set cells {}
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    set net [$block findNet [string map {\\ {}} [string range $source 4 end]]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      if {[$box xMin] - $site_width <= $x1 && [$box xMax] + $site_width >= $x0 && [$box yMin] <= $y0 \
+        && [$box yMax] >= $y1 && $inst ni $cells} {
+        lappend cells $inst
+      }
+    }
+  }
+  if {[llength $cells] != 2} continue
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $cells] west east
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  if {[$west_box xMax] != [$east_box xMin]} continue
+  if {[site_is_free $block [$east_box xMax] [expr {[$east_box xMax] + $site_width}] [$east_box yMin] [$east_box yMax]]} {
+    set moved $east
+    set step $site_width
+  } elseif {[site_is_free $block [expr {[$west_box xMin] - $site_width}] [$west_box xMin] [$west_box yMin] \
+    [$west_box yMax]]} {
+    set moved $west
+    set step [expr {-$site_width}]
+  } else {
+    puts "fix: no free site beside [$west getName] and [$east getName] at an M1 marker"
+    continue
+  }
+  lassign [$moved getLocation] x y
+  $moved setLocation [expr {$x + $step}] $y
+  puts "fix: [$moved getName] moved [expr {double($step) / $dbu}] um, off an M1 marker with [[expr {$moved eq $east ? $west : $east}] getName]"
+  foreach iterm [$moved getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $reroute} {
+      lappend reroute $net
+    }
+  }
+}
+
 # SETUP
 # Threshold-voltage swaps keep each cell's footprint and pins, so no wire moves.
 repair_timing -setup -setup_margin $fix_setup_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -repair_tns 100
 
-# HOLD
-# Every placed cell is locked first, so that legalization moves only the new buffers. Their nets and the nets that
-# they split are routed again.
+# SLEW AND HOLD
+# Every placed cell is locked first, so that legalization moves only the new buffers and the cells that change size.
+# Their nets and the nets that they split are routed again. Slew is repaired here too, since the route left nets
+# over the limit that the repair at global route had met on its estimate (R009: _17173_, a NAND4xp25 driving 27 um,
+# 367 ps at SS against 320).
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -70,23 +134,31 @@ foreach inst [$block getInsts] {
 }
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set design_cells [expr {[llength [$block getInsts]] - [dict size $before]}]
 if {[worst_slack fast min] < $fix_hold_margin * 1e-12} {
   repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $fix_hold_buffer_percent
 }
 set added {}
+set resized {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
     lappend added $inst
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+    $inst setPlacementStatus PLACED
   }
 }
-puts "fix: [llength $added] hold buffers"
+puts "fix: $design_cells buffers and [llength $resized] resized cells for slew and load,\
+  [expr {[llength $added] - $design_cells}] hold buffers"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-foreach inst $added {
+foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $reroute} {
@@ -101,7 +173,7 @@ check_placement -verbose
 # access point). The nets of every cell within a micron of a new buffer are routed again too.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$dbu * 1}]
-foreach inst $added {
+foreach inst [concat $added $resized] {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $reach}]
   set y0 [expr {[$box yMin] - $reach}]
