@@ -120,11 +120,43 @@ foreach {match sources x0 y0 x1 y1} [regexp -all -inline $pattern $markers] {
 repair_timing -setup -setup_margin $fix_setup_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -repair_tns 100
 
-# SLEW AND HOLD
-# Every placed cell is locked first, so that legalization moves only the new buffers and the cells that change size.
-# Their nets and the nets that they split are routed again. Slew is repaired here too, since the route left nets
-# over the limit that the repair at global route had met on its estimate (R009: _17173_, a NAND4xp25 driving 27 um,
-# 367 ps at SS against 320).
+# SLEW
+# The route can leave a net over the slew limit that the repair at global route had met on its estimate (R009:
+# _17173_, a NAND4xp25 driving 27 um, 367 ps at SS against 320). Its driver takes the SLVT cell of its footprint,
+# which keeps the wires. repair_design cannot run here: it rebuilds each net from global routes, which the routed
+# nets no longer have in the router's incremental mode (RSZ-0074).
+proc slew_violations {} {
+  set pins {}
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 2}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set swapped 0
+foreach pin [slew_violations] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base]} continue
+    set faster [[ord::get_db] findMaster ${base}SL]
+    if {$faster eq "NULL"} continue
+    $inst swapMaster $faster
+    incr swapped
+    puts "fix: [$inst getName] $master to ${base}SL for the slew at $pin"
+  }
+}
+foreach pin [slew_violations] {
+  puts "fix: slew still over the limit at $pin"
+}
+
+# HOLD
+# Every placed cell is locked first, so that legalization moves only the new buffers. Their nets and the nets that
+# they split are routed again.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -136,8 +168,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set design_cells [expr {[llength [$block getInsts]] - [dict size $before]}]
 if {[worst_slack fast min] < $fix_hold_margin * 1e-12} {
   repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $fix_hold_buffer_percent
 }
@@ -152,8 +182,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "fix: $design_cells buffers and [llength $resized] resized cells for slew and load,\
-  [expr {[llength $added] - $design_cells}] hold buffers"
+puts "fix: [llength $added] hold buffers, [llength $resized] cells resized"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
