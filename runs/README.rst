@@ -218,6 +218,16 @@ area is standard-cell area in um2.
      - 
      - 34,044 markers, 856 LVS shorts
      - 
+   * - R009
+     - 7f4b043
+     - pfu_lane
+     - detailed route (five passes) and its extraction; repair stage not finished
+     - +19.4
+     - 0
+     - -5.1
+     - 0
+     - 6 markers
+     - 24,864 cells, 54%
    * - R010
      - 5078528
      - obelisk_pfu
@@ -268,3 +278,13 @@ area is standard-cell area in um2.
      - 
      - 
      - lane 2,308 changes (9.24%), top plan 3,251 (9.90%)
+   * - R015
+     - d97c582
+     - pfu_lane
+     - repair stage on R009's route, finished database, whole sign-off run
+     - +36.3
+     - 0
+     - +9.8
+     - 
+     - 1 marker, LVS clean
+     - 24,898 cells, 4,198.7 um2, 54% with memories
