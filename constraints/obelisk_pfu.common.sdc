@@ -12,6 +12,12 @@ set_load 10 [get_ports {idx_ready}]
 set_load 10 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 set_load 5 [get_ports {scan_out[*]}]
 
+# SLEW
+# The lanes' timing views carry no max_transition on their pins, so nets into the lanes were left without repeaters
+# (846 ps at u_lane7/scan_in[2] in runs/R012). The design limit is the kit cells' own 320 ps. It binds where no
+# Liberty limit does, at the lane pins and the ports, in the flow and in both sign-off modes.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

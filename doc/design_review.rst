@@ -217,7 +217,9 @@ found sound. The findings below are open until the run named in "covered by" sho
      - serious
      - One tap rule in code and plan, and a clock tree stage on the new placement
      - ``make cts-top`` on e63a063's placement
-     - open, not run
+     - fixed: 16 taps 34.7 um apart on 49.68 um of rows by the plan's rule, and the tree built on the new placement
+       holds the port registers within 35.7 / 29.5 / 26.4 ps of their mean at SS / TT / FF on placement
+       parasitics (runs/R016). Routed figures open
    * - F2
      - Zero global-route overflow is not met: 299 after five iterations of a trial route, at the south lanes' pin
        escapes, which the cut-line table does not model. The strip's M5 strap pairs end 0.54 um below the south
@@ -225,7 +227,10 @@ found sound. The findings below are open until the run named in "covered by" sho
      - serious
      - M5 straps kept out from under the pin rows, a pin-row cut in ``scripts/cut_capacity.py``, a full global route
      - ``make grt-top`` on the new floorplan
-     - open, not run
+     - open: M5 straps stop at a 2.16 um pin band without rows below every lane (0 pins over a strap, was 76 to
+       84), and the pin-row cut is in ``scripts/cut_capacity.py``. With the router's M2 and M4 shares for pin access
+       lowered, the first global route has no overflow; the route after repair keeps 28 in four gcells
+       (runs/R016)
    * - F3
      - The strip's margin at x = 284.9 um is 26% of capacity (1,475 nets for 1,987 tracks), not 35%. The lane pins
        have no slew limit (R012: 3,157 pins over 320 ps), and the repeaters that a limit brings (about 4,000) change
@@ -233,7 +238,12 @@ found sound. The findings below are open until the run named in "covered by" sho
      - moderate
      - A ``max_transition`` at the lane pins (lane views or the top's flow SDC), then a new placement
      - placement and global route with the limit
-     - open
+     - partly fixed: 320 ps on the design in the top's SDC, read by the flow and by both sign-off modes, and a new
+       placement. One lane pin stands over it at the tree stage (``u_lane7/scan_in[2]``, 349.9 ps), and 22 after
+       the global route's second route, which the repair on the first route's parasitics did not see. Open as well:
+       nets from a port buffer to a far port or pin, which ``repair_design`` leaves (``scan_out[34]`` 796.0 ps at the
+       tree stage). The strip's margin at x = 284.9 um is now 33% (1,503 nets, 2,257 tracks at the router's new
+       shares) (runs/R016)
    * - F4
      - The lanes' registers come 15.8 / 28.5 / 34.8 ps after the top's mean at SS / TT / FF (TT and FF scaled from
        the lane view), and hold buffers rose from 11 to 1,927. The lane latency target (272.8 ps) is fixed from
@@ -241,7 +251,9 @@ found sound. The findings below are open until the run named in "covered by" sho
      - moderate
      - Target taken from the view at build time, aimed at a window that meets SS setup and FF hold
      - clock tree stage with the final views, one corner loaded at a time
-     - open
+     - fixed in the flow: no latency figure remains. The lanes are placed by their views' arcs within the window
+       that keeps hold at FF, and after repair the lane boundary reads +3.7 ps of setup into the lanes at SS and
+       +10.1 ps of hold into them at FF with R007's final views (runs/R016). R009's views not yet read
    * - F5
      - Clock-pin slew is 58.6 ps at TT against 60 ps on placement parasitics; R008's rose by 1.77 times after routing.
      - moderate
@@ -253,7 +265,9 @@ found sound. The findings below are open until the run named in "covered by" sho
      - moderate
      - Match reported and aimed at FF on the crossing registers
      - clock tree stage report at FF
-     - open
+     - fixed: matched at FF with a chain of buffers, ``aclk`` into ``clk`` capture less launch -3.3 ps at FF and
+       -66.0 ps at SS, so hold is safe at both corners; the 32 ``clk`` registers feeding ``aclk`` see +66.0 ps at SS
+       and are left to hold repair (runs/R016). Routed figures open
    * - F7
      - The IR budget's split by layer comes from differences between trial grids, the top's cells are at default
        activity, and the grid is fitted to a source point at each lane pin's middle. Sign-off's ``ir`` and a shorts

@@ -413,6 +413,10 @@ A ready input (``noc_req_ready``, ``elem_ready``) is the hold enable of its outp
 must reach that register within its inside time. That is why the request register sits under the request pins and
 the element registers under the lane pins.
 
+The lanes' timing views carry no slew limit on their pins, so the top's constraints give the whole design the kit
+cells' limit of 320 ps. It binds at the lane pins and the ports, where no Liberty limit does, in the flow and in both
+sign-off modes. Without it the nets into the lanes got no repeaters (846 ps at the scan feedthrough, R012).
+
 The window loop has about 1,100 ps for 48 parallel 42-bit compares, a one-hot select, the miss decision and the
 window write enables. The SRAM views are typical only and take a 10% derate. The bank read (218 ps access in the
 SRAM's Liberty view, about 240 ps derated) then leaves about 850 ps for the 32-bit select into the lane's output
@@ -575,12 +579,18 @@ on M2, M4 and M6 in the strip and on M6 over the south row, and cross the lanes 
   events of the eastern lanes run west to the coalescer and the counters, so the first grow and the second shrink
   from boundary to boundary.
 - Repeaters stand in the strip, the row channel and the column channels. Soft blockages keep the global placer out
-  of the column channels beside the rows, so that they hold only repair buffers. Left open, they drew in whole
-  element buffers of the north lanes, and the global route overflowed where they meet the strip.
-- Every pin of a south lane leaves it downwards, about 7.5 pins a micron. A band of 2.16 um below each south lane's
-  halo is kept from the global placer for those escapes.
-- The global placer spreads cells where its congestion estimate is high, at a density of 0.45. The tag tracker and
-  the coalescer are the densest parts of the strip and drew the first global route's overflow around them.
+  of the column channels beside the rows and out of the row channel, so that they hold only repair buffers and the
+  lanes' clock branches. Left open, the column channels drew in whole element buffers of the north lanes, and the
+  global route overflowed where they meet the strip. The row channel drew in the north lanes' element registers,
+  140 um above the clock taps in the strip.
+- Every pin of a lane leaves it downwards on M5, about 7.5 pins a micron. Below each lane's halo a band of 2.16 um
+  has no rows, so no cell or tap stands in it, and the strip's M5 straps stop at its lower edge. With the straps
+  ending just below the halo, 76 to 84 pins of each lane stood over a strap, could not drop on M5 and escaped on M6
+  over the lane, where the trial global route of R013 overflowed. Now every pin has 3.2 um of free M5 below it to
+  turn onto M4.
+- The global placer spreads cells where its congestion estimate is high, at a density of 0.35. The tag tracker and
+  the coalescer are the densest parts of the strip and drew the global route's overflow around them: at 0.45 they
+  filled 45 to 55% of the strip's area in 20 x 10 um bins, at 0.35 no bin holds more than 38%.
 - No net is held to a layer. The global router takes the M6 over the south row where the strip is full, which the
   cut-line count shows it seldom needs to be.
 
@@ -589,9 +599,9 @@ Cut-line capacity
 
 ``scripts/cut_capacity.py`` counts, on a placed top, every net whose pins lie on both sides of a cut, joined through
 repeaters into the bus it carries, against the tracks that cross the cut. A track counts where no supply strap
-covers it, and then at the global router's share (1 minus the layer adjustment: M2 0.55, M4 0.8, M6 0.85). Over a
-lane only M6 crosses a column boundary and only M7 a row. Figures from the placed database of
-runs/R013 (``openroad -python scripts/cut_capacity.py build/obelisk_pfu/3_place.odb``):
+covers it, and then at the global router's share (1 minus the layer adjustment: M2 0.7, M4 0.9, M6 0.85). Over a
+lane only M6 crosses a column boundary and only M7 a row. Figures from the placed database of runs/R016
+(``make build/obelisk_pfu/reports/3_place.cut_capacity.txt``):
 
 .. list-table:: Column boundaries: nets that cross, usable tracks that cross
    :header-rows: 1
@@ -607,36 +617,36 @@ runs/R013 (``openroad -python scripts/cut_capacity.py build/obelisk_pfu/3_place.
      - strip M6
      - M6 over the south row
    * - fill (``fill_data``, ``fill_slot``, ``fill_valid``)
-     - 521
-     - 512
-     - 512
+     - 539
+     - 527
+     - 509
      - usable
-     - 607
-     - 828
+     - 773
+     - 932
      - 552
      - 1,260
    * - index (``idx_data``, ``idx_valid``)
-     - 256
+     - 263
      - 257
-     - 275
+     - 253
      - 
      - 
      - 
      - 
      - 
    * - elements, lanes to the element registers and ports
-     - 64
-     - 118
-     - 178
+     - 66
+     - 97
+     - 186
      - 
      - 
      - 
      - 
      - 
    * - misses, lanes to the coalescer, and requests to the pins
-     - 139
-     - 137
-     - 99
+     - 140
+     - 117
+     - 106
      - 
      - 
      - 
@@ -644,51 +654,51 @@ runs/R013 (``openroad -python scripts/cut_capacity.py build/obelisk_pfu/3_place.
      - 
    * - configuration (``cfg_base``, ``cfg_enable``)
      - 49
-     - 50
-     - 49
+     - 51
+     - 47
      - 
      - 
      - 
      - 
      - 
    * - the top's own logic
-     - 74
-     - 321
-     - 20
+     - 114
+     - 359
+     - 10
      - 
      - 
      - 
      - 
      - 
    * - scan, events, credits and the rest
-     - 122
-     - 80
-     - 49
+     - 109
+     - 95
+     - 50
      - 
      - 
      - 
      - 
      - 
    * - total
-     - 1,225
-     - 1,475
-     - 1,182
+     - 1,280
+     - 1,503
+     - 1,161
      - 
      - 
      - 
      - 
      - 
-   * - margin of the strip alone (1,987 usable)
-     - 62%
-     - 35%
-     - 68%
+   * - margin of the strip alone (2,257 usable)
+     - 43%
+     - 33%
+     - 49%
      - 
      - 
      - 
      - 
      - 
 
-The row channel adds 106, 144 and 97 usable tracks on M2, M4 and M6 at each boundary, and the M6 over the north row
+The row channel adds 134, 162 and 97 usable tracks on M2, M4 and M6 at each boundary, and the M6 over the north row
 another 1,260, which no bus needs.
 
 .. list-table:: Across the south row: nets to the north row, usable tracks at y = 106.9 um
@@ -702,50 +712,58 @@ another 1,260, which no bus needs.
      - column 3
    * - fill
      - 547
-     - 667
-     - 542
+     - 536
+     - 652
      - 519
    * - index
      - 256
-     - 274
-     - 349
-     - 270
+     - 290
+     - 257
+     - 268
    * - configuration
      - 48
-     - 49
-     - 50
-     - 49
+     - 79
+     - 51
+     - 48
    * - the rest
      - 35
-     - 109
-     - 89
-     - 27
+     - 40
+     - 39
+     - 82
    * - total
      - 886
-     - 1,099
-     - 1,030
-     - 865
+     - 945
+     - 999
+     - 917
    * - M7 over the lane, usable
      - 1,432
      - 1,433
      - 1,438
      - 1,443
    * - M3, M5 and M7 beside the lane (half of each channel, and the edge margin), usable
-     - 844
-     - 553
-     - 549
-     - 858
+     - 845
+     - 556
+     - 551
+     - 860
    * - margin of the M7 over the lane alone
-     - 62%
-     - 30%
-     - 40%
-     - 67%
+     - 38%
+     - 34%
+     - 31%
+     - 36%
 
-The strip alone carries each column boundary with at least 35% of margin, and the M6 over the south row more than
+The strip alone carries each column boundary with at least 33% of margin, and the M6 over the south row more than
 doubles its capacity. The fill and index buses cross each boundary about once whatever the placement, while the count
-of the top's own logic depends on where the placer puts the tracker and the coalescer (302 and 461 nets at the first
-two boundaries before the placer spread them). At 36.72 um the strip offered 1,463 usable tracks against 1,592 nets at
-the first boundary (R008's placement), so it had to overflow, whatever the router did.
+of the top's own logic depends on where the placer puts the tracker and the coalescer. At 36.72 um the strip offered
+1,463 usable tracks against 1,592 nets at the first boundary (R008's placement), so it had to overflow, whatever the
+router did. The cut-line count is an average over the strip's height: at the router's former shares (M2 0.55, M4 0.8)
+the global route still overflowed by a track or two a gcell where the fill broadcast crosses the tag tracker
+(runs/R016).
+
+The script also cuts across the middle of the pin band below each lane. It counts the lane's pins whose M5 track
+meets a supply strap that reaches into the band's upper half, and the nets that cross the cut (the lane's own and
+those that pass it to the row above) against the M3, M5 and M7 tracks there. On R013's placement 76 to 84 pins of
+each lane stood over a strap. With the band of the present floorplan none does, and below each south lane about
+1,750 nets cross about 6,300 usable tracks (runs/R016).
 
 Power grid and IR drop
 ======================
@@ -808,7 +826,7 @@ on the middle of the lane pins, and the row pitch is a whole number of M6 pitche
      - across every lane supply pin; costs about 16% of the M6 tracks
    * - M5
      - 0.12 um at 4.32 um, strip and channels only
-     - down to the cells' M1 and M2 rails; stops half a halo from each lane
+     - down to the cells' M1 and M2 rails; stops half a halo from each lane, and at the pin band below it
 
 .. list-table:: IR budget of the top, 14 mV (2.0%) a rail, lanes at 50.23 mW
    :header-rows: 1
@@ -871,9 +889,9 @@ at the root:
 
 - The register trunk runs along the middle row of the strip to 16 taps. The taps are equally spaced over the lane
   columns and half a channel beyond them, and their count is the power of two whose pitch comes nearest the strip's
-  height (34.7 um for 35.6 um of rows). Each node sits midway between its two children, so every tap is reached
-  through the same cells and the same length of wire. Each register and clock gate of the top is taken by its
-  nearest tap, and a tap that takes none is removed.
+  height (34.7 um for 49.68 um of rows, where eight taps would stand 69.3 um apart). Each node sits midway between
+  its two children, so every tap is reached through the same cells and the same length of wire. Each register and
+  clock gate of the top is taken by its nearest tap, and a tap that takes none is removed.
 - The lane trunk runs to the channel between columns 0 and 1 and to the channel between columns 2 and 3, the same
   distance either way. In each of the two channels a node midway between the two rows of lane clock pins drives the
   four lanes around it. Each lane's branch has a buffer at the node, one at the end of the channel on the row of its
@@ -885,36 +903,45 @@ The tree builder builds only the nets below the taps and behind the clock gates 
 sees the gate and a second tree, and a register under a sparse tap sees a shallower tree than one under a dense tap.
 After the build, each clock gate and each leaf buffer whose registers come late has its input moved up its own tree,
 onto the net ahead of one or more buffers, until its registers meet the median of the free registers. A gate may go
-up to two trunk levels above its tap, a leaf buffer no higher than its tap or its gate. This step adds no cell.
+up to two trunk levels above its tap, a leaf buffer no higher than its tap or the first buffer below its gate. A gate's
+own output takes no lifted leaf: leaf buffers moved there loaded an ICGx1 with nine cells and 216 ps of slew, and put
+its 64 registers 80 ps after the rest. This step adds no cell.
 
 Moving up cannot make an early branch later, and the free registers under the sparsest taps sit only two cells
 below the trunk. Each branch whose registers come more than 10 ps early then gets a ladder of BUFx2 buffers ahead of
 its root (its clock gate, or the first buffer below its tap), so that every branch ends as deep in delay as the late
-ones. The ladders aim at the 80th percentile of all the ``clk`` registers, which leaves the latest branches as they
-are. They are sized in three passes from each branch's measured stage delay. On R008's placement 65 branches took
-212 buffers, and no cell was added below a branch's root.
+ones. A register that the tree builder left on its tap first gets a ladder buffer of its own as its root. The ladders
+aim at the 80th percentile of all the ``clk`` registers, which leaves the latest branches as they are. They are sized
+in three passes from each branch's measured stage delay. On R008's placement 65 branches took 212 buffers, and no
+cell was added below a branch's root.
 
-The lanes set the insertion delay. Behind its ``clk`` pin a lane clocks its 913 port registers, the ones that
-exchange data with the top, 253 to 309 ps later at SS (272.8 ps on average) in its global-route database of R007,
-which the top's views come from. Its Liberty view gives clock tree paths of 141.9 ps (the memories, clocked early on
-purpose) to 309.9 ps, and its finished database 266.0 ps on average. The top's registers are aimed at the lanes'
-port registers, so the lane pins must see the mean latency of the top's registers less 272.8 ps. The lane trunk
-reaches the pins about 430 ps after the port at SS, while the top's registers see about 600 ps through the register
-trunk, their own trees and the ladders. Delay cells at the root of the register trunk therefore bring the top's
-registers to about 715 ps, and either side takes a further cell if it ends more than 10 ps early.
+The lanes enter the balance only through their timing views, read when the stage runs, so that no figure of their
+latency is written into the flow. A view's arcs give each lane pin its setup and hold against the lane's clock pin,
+and each output its clock-to-output, with the lane's own tree inside. Once the register trunk is balanced, the stage
+times every path between the top's registers and the lane pins: the worst setup at SS into the lanes and out of them,
+and the hold at FF of the 20th worst endpoint each way (a few short paths take a hold buffer each and should not
+decide). Moving the lane pins later by d at SS gains d of setup into the lanes and loses it out of them, and the
+other way round for hold, which moves by about 0.7 d at FF. The lane pins are moved by the d that balances the two
+setups, within the window that keeps both holds at FF at the 10 ps hold margin. Delay cells at the root of the lane
+trunk move them later, and at the root of the register trunk earlier, with trunk buffers for the last steps. The
+stage's log and its reports give the window and the boundary slacks at each corner.
 
-The ``aclk`` tree serves only the register block at the west end of the strip. Delay cells at its root bring its
-mean latency to that of ``clk`` at the ``clk`` registers that exchange data with it in either direction, found from
-the timing paths between the clocks. The base copy (``cfg_base``), which takes the AXI side's base register, is one
-of them.
+The ``aclk`` tree serves only the register block at the west end of the strip. A chain of buffers at its root brings
+the mean latency of the ``aclk`` registers that send data into ``clk`` registers to that of those ``clk`` registers,
+at FF, where R008 missed hold on the base copy (``base[33]_reg`` into ``cfg_base[33]_reg``, -154.2 ps). The chain
+is made of buffers, not delay cells: delay cells slow down much more than the ``clk`` tree from FF to SS, and a chain
+of them matched at FF came 84 ps late at SS. Matched with buffers at FF, ``aclk`` still comes about 60 ps late at SS
+at those registers, since the ``clk`` tree carries long wires whose delay changes little between corners. That makes
+the ``aclk`` to ``clk`` paths safe for hold at both corners, and leaves the few ``clk`` to ``aclk`` paths to hold
+repair at SS.
 
 Sign-off holds the port registers of each clock within 5% of its period of their mean at every corner (58.8 ps for
 ``clk``, 117.6 ps for ``aclk``) and the clock pins' slew at TT to 60 ps. The stage writes those figures for each
 corner, one corner loaded at a time, to ``build/obelisk_pfu/reports/4_cts.clock.CORNER.txt`` (and the same for
-``4_1_cts_tree`` before timing repair). On R008's placement they read as below (runs/R012, placement
-parasitics). The port registers keep about half of their limit at SS for the routed parasitics. The lanes come
-later than the top's registers, more so at FF, because the lane trunk's last delay cell overshoots and the lanes'
-latency falls less than the top's from SS to FF.
+``4_1_cts_tree`` before timing repair), together with the lane boundary's slacks and the ``aclk`` match. On the
+placement of this floorplan they read as below (runs/R016, placement parasitics). The port registers keep
+about 23 ps of their limit at SS for the routed parasitics, and the worst clock pin about 7 ps at TT, where R008's
+rose 1.77 times after routing.
 
 .. list-table:: ``clk`` latency at the top's registers after the tree (ps)
    :header-rows: 1
@@ -922,23 +949,23 @@ latency falls less than the top's from SS to FF.
    * - corner
      - registers, min to max
      - port registers from their mean
-     - lanes' port registers less the top's mean
+     - lane pins
      - worst clock-pin slew
    * - SS
-     - 685.7 to 749.8
-     - 29.0 (limit 58.8)
-     - +15.8
-     - 66.6
+     - 576.6 to 626.2
+     - 35.7 (limit 58.8)
+     - 429.3 to 430.7
+     - 58.2
    * - TT
-     - 527.2 to 573.3
-     - 21.0
-     - +28.5
-     - 58.6 (limit 60)
+     - 450.4 to 490.4
+     - 29.5
+     - 349.4 to 350.7
+     - 53.3 (limit 60)
    * - FF
-     - 436.1 to 473.9
-     - 19.7
-     - +34.8
-     - 57.0
+     - 376.3 to 412.6
+     - 26.4
+     - 302.9 to 304.1
+     - 51.7
 
 Inside a lane one tree starts at the clock pin and the clock gates sit in it. The SRAM clock pins have a branch of
 their own from the pin, timed to reach the memories 150 ps before the registers: their inputs have setup to spare,

@@ -17,6 +17,7 @@ set grt_extra_args {}
 set grt_drop_ndr 0
 set grt_repair_parasitics global_routing
 set grt_repair 1
+set cts_repair 1
 # Electrical repair aims this far inside the slew and load limits (percent), since detailed routing lengthens nets
 # that repair saw only as estimates: the lane's first routed pass broke the 320 ps slew limit on 73 pins of its scan
 # enable tree (runs/R006).

@@ -25,8 +25,12 @@ build/$(1)/4_cts.stamp: FORCE build/$(1)/3_place.odb flow/cts.tcl flow/scan/rest
   $$$$($(1)_BLOCK_VIEWS)
 	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^)
 
+# A level that repairs the tree's timing in a session of its own (cts_repair separate) does so in the second
+# session. For any other level that session does nothing.
 build/$(1)/4_cts.odb: build/$(1)/4_cts.stamp
 	$$($(1)_BACKEND) flow/cts.tcl > build/$(1)/logs/4_cts.log 2>&1 || (tail -30 build/$(1)/logs/4_cts.log; exit 1)
+	CTS_STEP=repair $$($(1)_BACKEND) flow/cts.tcl > build/$(1)/logs/4_cts_repair.log 2>&1 \
+	  || (tail -30 build/$(1)/logs/4_cts_repair.log; exit 1)
 
 build/$(1)/5_1_grt.stamp: FORCE build/$(1)/4_cts.odb flow/route.tcl $$$$($(1)_BACKEND_INPUTS) $$$$($(1)_BLOCK_VIEWS)
 	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^)
@@ -87,3 +91,33 @@ signoff:
 	$(SIGNOFF) run signoff/pfu_lane.toml
 	$(SIGNOFF) run signoff/obelisk_pfu.toml
 	$(MAKE) checks
+
+# FIGURES OF THE TOP
+# Cut-line count of the placement and a picture of the global route with its guides and overflow, for the run
+# records. Nothing here feeds a stage.
+TOP_FIGURES := build/obelisk_pfu/reports/3_place.cut_capacity.txt build/obelisk_pfu/reports/5_1_grt.png \
+  build/obelisk_pfu/reports/5_1_grt.band.png
+
+build/obelisk_pfu/reports/3_place.cut_capacity.txt: build/obelisk_pfu/3_place.odb scripts/cut_capacity.py \
+  flow/obelisk_pfu/settings.tcl flow/obelisk_pfu/backend.tcl
+	$(OPENROAD) -python -no_splash -exit scripts/cut_capacity.py $< > $@.part && mv $@.part $@
+
+build/obelisk_pfu/reports/5_1_grt.def build/obelisk_pfu/reports/5_1_grt.guide &: build/obelisk_pfu/5_1_grt.odb \
+  scripts/route_picture.tcl
+	STAGE=5_1_grt $(obelisk_pfu_BACKEND) scripts/route_picture.tcl > build/obelisk_pfu/logs/route_picture.log 2>&1 \
+	  || (tail -30 build/obelisk_pfu/logs/route_picture.log; exit 1)
+
+# The band picture shows the strip and the pin band below lane 2, with the column channels either side (um).
+BAND_WINDOW := 130,0,300,70
+route_picture = $(PYTHON_EXE) scripts/route_picture.py $@ $(1) build/obelisk_pfu/reports/5_1_grt.def \
+  build/obelisk_pfu/reports/5_1_grt.guide build/obelisk_pfu/reports/5_1_grt.repair_congestion.rpt $(2) \
+  $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS) $(LANE_VIEW_DIR)/pfu_lane.lef
+
+build/obelisk_pfu/reports/5_1_grt.png: build/obelisk_pfu/reports/5_1_grt.def scripts/route_picture.py
+	$(call route_picture,1000,)
+
+build/obelisk_pfu/reports/5_1_grt.band.png: build/obelisk_pfu/reports/5_1_grt.def scripts/route_picture.py
+	$(call route_picture,1000,$(BAND_WINDOW))
+
+.PHONY: figures-top
+figures-top: $(TOP_FIGURES)

@@ -17,6 +17,13 @@ def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 
 
+def tcl_number(path, name):
+    match = re.search(rf"^set\s+{name}\s+([-0-9.]+)", Path(path).read_text(), re.M)
+    if not match:
+        raise SystemExit(f"cut_capacity: no {name} in {path}")
+    return float(match[1])
+
+
 def layer_adjustments(path):
     """{layer: adjustment} from 'set layer_adjustments {M2 0.45 ...}' in a Tcl settings file."""
     match = re.search(r"set\s+layer_adjustments\s+\{([^}]*)\}", Path(path).read_text())
@@ -162,6 +169,8 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("--settings", default="flow/obelisk_pfu/backend.tcl",
                         help="Tcl file with the global router's layer_adjustments")
+    parser.add_argument("--floorplan", default="flow/obelisk_pfu/settings.tcl",
+                        help="Tcl file with the macro halo and the pin band")
     parser.add_argument("--min-layer", type=int, default=2)
     parser.add_argument("--max-layer", type=int, default=7)
     arguments = parser.parse_args()
@@ -236,6 +245,79 @@ def main():
             print(f"  demand {group:20s} {count:6d}")
         print("\n".join(lines))
         print(f"  usable {usable_total:.0f}, demand {sum(demand.values())}")
+
+    halo = tcl_number(arguments.floorplan, "macro_halo")
+    escape = halo + tcl_number(arguments.floorplan, "pin_band")
+    pin_rows(block, points, groups, straps, adjustments, usable_layers, escape, halo)
+
+
+def lane_pins(block, lane):
+    """Signal pins of a lane instance on its lower edge, as (name, x, net) with x in um."""
+    box = lane.getBBox()
+    found = []
+    for iterm in lane.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in iterm.getMTerm().getMPins():
+            for shape in pin.getGeometry():
+                if shape.yMin() == 0:
+                    found.append((iterm.getMTerm().getName(),
+                                  microns(block, box.xMin() + (shape.xMin() + shape.xMax()) / 2), net))
+                    break
+            else:
+                continue
+            break
+    return found
+
+
+# PIN ROWS
+# Every lane pin leaves the lane downwards on M5. A pin whose M5 track meets a supply strap that reaches into the
+# upper half of the band below the lane cannot drop there and must turn at once or escape over the lane on M6. The
+# cut runs across the middle of that band, where the lane's own pins and the nets that pass the lane towards the row
+# above it cross.
+def pin_rows(block, points, groups, straps, adjustments, usable_layers, escape, halo):
+    layer = block.getDataBase().getTech().findLayer("M5")
+    keep = microns(block, layer.getSpacing()) + microns(block, layer.getWidth()) / 2
+    lanes = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == LANE),
+                   key=lambda inst: (inst.getBBox().yMin(), inst.getBBox().xMin()))
+    tops = sorted({microns(block, inst.getBBox().yMax()) for inst in lanes})
+    for lane in lanes:
+        box = lane.getBBox()
+        left, right = microns(block, box.xMin()) - halo, microns(block, box.xMax()) + halo
+        bottom, top = microns(block, box.yMin()), microns(block, box.yMax())
+        pins = lane_pins(block, lane)
+        cut = bottom - escape / 2
+        blocked = 0
+        for _, x, _ in pins:
+            for strap in straps["M5"]:
+                if strap[0] - keep < x < strap[2] + keep and cut < strap[3] <= bottom + 1e-6:
+                    blocked += 1
+                    break
+        own = {net.getName() for _, _, net in pins}
+        passing = 0
+        for name, where in points.items():
+            if any(left <= x < right and y > top + 1e-6 for x, y in where) and any(y < cut for _, y in where):
+                passing += 1
+        demand = Counter(groups[name] for name in own)
+        usable_total = 0.0
+        lines = []
+        for layer_name in VERTICAL:
+            if layer_name not in usable_layers:
+                continue
+            total, free = free_tracks(block, layer_name, False, cut, left, right, straps[layer_name])
+            usable = free * (1.0 - adjustments.get(layer_name, 0.0))
+            usable_total += usable
+            lines.append(f"  tracks {layer_name} {total:6d} free {free:6d} usable {usable:8.0f}")
+        row = "south" if top <= tops[0] + 1e-6 else "north"
+        print(f"\npin row of {lane.getName()} ({row} row, x = {left:.2f} to {right:.2f} um, y = {cut:.2f} um): "
+              f"{len(pins)} pins, {blocked} over an M5 strap that crosses the cut, "
+              f"{len(own) + passing} nets cross")
+        for group, count in demand.most_common(6):
+            print(f"  demand {group:20s} {count:6d}")
+        print(f"  demand {'to the row above':20s} {passing:6d}")
+        print("\n".join(lines))
+        print(f"  usable {usable_total:.0f}, demand {len(own) + passing}")
 
 
 # openroad -python exits with 1 on any SystemExit, so a clean end must not raise one.

@@ -4,11 +4,8 @@
 set clock_trunk clock_trunk
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_repeater_distance 100.0          ;# um, between feed repeaters from the port
-set pin_buffer_gap 1.62                    ;# um from a lane's edge to the buffer below its clock pin, clear of the halo
-
-# Mean latency of a lane's port registers behind its clk pin at SS, in the lane's global-route database of R007. The
-# lane pins are aimed at the top's register latency less this.
-set lane_port_latency 272.8
+# The buffer below a lane's clock pin stands in the first row below the pin band.
+set pin_buffer_gap [expr {$macro_halo + $pin_band + 0.54}]
 
 proc clock_trunk {phase args} {
   switch $phase {
@@ -100,12 +97,15 @@ proc trunk_geometry {block_pins} {
     }
   }
 
-  # Taps: equal intervals over the lane columns and half a channel beyond them, about as wide as the strip is tall,
-  # a power of two of them
+  # Taps: equal intervals over the lane columns and half a channel beyond them, a power of two of them, whose pitch
+  # comes nearest the strip's height
   set west [expr {[lindex $lefts 0] - $channel / 2.0}]
   set east [expr {[lindex $rights end] + $channel / 2.0}]
   set height [expr {$lane_bottom - $strip_bottom}]
-  set count [expr {1 << max(1, int(round(log(($east - $west) / $height) / log(2))))}]
+  set count 2
+  while {abs(($east - $west) / (2 * $count) - $height) < abs(($east - $west) / $count - $height)} {
+    set count [expr {2 * $count}]
+  }
   set pitch [expr {($east - $west) / $count}]
   set taps {}
   for {set tap 0} {$tap < $count} {incr tap} {
@@ -278,7 +278,7 @@ proc crossing_register_pins {from to} {
 # under a gate the registers come one gate and a whole tree later than beside it. Where a branch comes late, its
 # input is moved up its own tree, onto the net ahead of one or more of its buffers, until it meets the median of the
 # free registers. A clock gate moves its whole tree, up to two trunk levels above its tap, and a leaf buffer its own
-# registers, no higher than its tap or its gate. No cell is added.
+# registers, no higher than its tap or the first buffer below its gate. No cell is added.
 proc clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
@@ -300,6 +300,9 @@ proc clock_ancestors {iterm {trunk_levels 0}} {
     if {[clock_gate $driver] || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
     set input [clock_input $driver]
     set net [$input getNet]
+    # A gate's own output is no place for a lifted branch: leaf buffers moved there loaded an ICGx1 with nine cells and
+    # 216 ps of slew, and put its 64 registers 80 ps after the rest.
+    if {[clock_gate [[$net getFirstOutput] getInst]]} break
     lappend ancestors [list $net [clock_pin_latency [get_pins [$driver getName]/[[$input getMTerm] getName]]]]
   }
   return $ancestors
@@ -402,6 +405,21 @@ proc clock_branches {clock} {
 proc build_ladders {clock tolerance} {
   global ladder_buffer ladder_quantile
   set block [ord::get_db_block]
+
+  # A register that the tree builder left on its tap has no branch root, so it gets a ladder buffer of its own.
+  set rooted 0
+  foreach pin [own_register_pins $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match clk_trunk* [[$iterm getNet] getName]]} {
+      insert_buffer -buffer_cell $ladder_buffer -load_pins [list [get_full_name $pin]] \
+        -location [lmap value [[$iterm getInst] getLocation] {um $value}] -buffer_name ${clock}_ladder
+      incr rooted
+    }
+  }
+  if {$rooted} {
+    estimate_parasitics -placement
+    puts "clock trunk: $rooted registers on a tap given a ladder buffer"
+  }
   set branches [clock_branches $clock]
   set latencies [lsort -real [lmap pin [own_register_pins $clock] {clock_pin_latency $pin}]]
   set target [lindex $latencies [expr {int($ladder_quantile * ([llength $latencies] - 1))}]]
@@ -447,10 +465,108 @@ proc build_ladders {clock tolerance} {
   puts [format "clock trunk: %d ladder buffers on %d branches of %s" $total [llength [dict keys $steps]] $clock]
 }
 
-# The lane pins are aimed at the mean latency of the top's registers less the lanes' own. Whichever side comes out
-# early gets delay cells at the root of its branch of the trunk.
+# LANE WINDOW
+# Latency of a clock pin at one corner (ps), midway between its early and late arrival, as the port budgets take it
+proc corner_latency {pin corner} {
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    if {[dict exists $corners $corner]} {
+      return [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  error "clock trunk: no $corner arrival at [get_full_name $pin]"
+}
+
+proc mean_corner_latency {pins corner} {
+  # The arrivals at a pin are read as they stand, so every edit of the tree is timed first.
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [corner_latency $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Slack of the rank-th worst endpoint (ps)
+proc worst_path_slack {from to delay scene {rank 1}} {
+  set slacks {}
+  foreach end [find_timing_paths -from $from -to $to -path_delay $delay -scenes $scene -group_path_count $rank \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend slacks [get_property $end slack]
+  }
+  if {![llength $slacks]} {
+    error "clock trunk: no $delay path in $scene between the lanes and the top's registers"
+  }
+  set slacks [lsort -real $slacks]
+  return [lindex $slacks [expr {min($rank, [llength $slacks]) - 1}]]
+}
+
+# Worst setup at setup_scene and hold at hold_scene (ps) of the paths from the top's registers into the lanes' pins
+# and from the lanes to the top's registers. Hold is read at the hold_rank-th worst endpoint, so that a few short
+# paths, which take a hold buffer each, do not decide the window. The lanes enter only by their timing views.
+set hold_rank 20
+
+proc lane_boundary_slacks {lanes setup_scene hold_scene} {
+  global hold_rank
+  set launch {}
+  set capture {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "" && $iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend launch $pin
+    }
+  }
+  foreach pin [all_registers -data_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "" && $iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend capture $pin
+    }
+  }
+  set inputs {}
+  foreach lane $lanes {
+    foreach pin [get_pins -of_objects [get_cells -of_objects $lane] -filter "direction == input"] {
+      if {![string match */clk [get_full_name $pin]]} {
+        lappend inputs $pin
+      }
+    }
+  }
+  sta::worst_slack_cmd max
+  return [dict create \
+    setup_in [worst_path_slack $launch $inputs max $setup_scene] \
+    hold_in [worst_path_slack $launch $inputs min $hold_scene $hold_rank] \
+    setup_out [worst_path_slack $lanes $capture max $setup_scene] \
+    hold_out [worst_path_slack $lanes $capture min $hold_scene $hold_rank] \
+    worst_hold_in [worst_path_slack $launch $inputs min $hold_scene] \
+    worst_hold_out [worst_path_slack $lanes $capture min $hold_scene]]
+}
+
+# The lanes are placed in time by their timing views, not by a figure of their latency. Moving the lane pins later
+# by d at SS (r d at FF) gains d of setup into the lanes and loses it out of them, and the other way round for hold.
+# The lane pins move by the d that balances the worst setup of the two directions at SS, within the range that keeps
+# hold at FF at the hold margin both ways, so that only a few short paths at the boundary need a hold buffer. Delay
+# cells go at the root of the lane trunk to move the lanes later, at the root of the register trunk to move them
+# earlier.
+proc lane_shift {lanes} {
+  global hold_margin
+  set slacks [lane_boundary_slacks $lanes slow fast]
+  dict with slacks {}
+  set ratio [expr {[mean_corner_latency $lanes fast] / [mean_corner_latency $lanes slow]}]
+  set early [expr {($hold_margin - $hold_out) / $ratio}]
+  set late [expr {($hold_in - $hold_margin) / $ratio}]
+  set shift [expr {($setup_out - $setup_in) / 2.0}]
+  if {$early > $late} {
+    set shift [expr {($early + $late) / 2.0}]
+  } else {
+    set shift [expr {min(max($shift, $early), $late)}]
+  }
+  puts [format "clock trunk: lane boundary setup %.1f in, %.1f out at SS, hold %.1f in, %.1f out at FF (worst\
+    %.1f, %.1f); window %.1f to %.1f ps, shift %.1f ps" $setup_in $setup_out $hold_in $hold_out $worst_hold_in \
+    $worst_hold_out $early $late $shift]
+  return $shift
+}
+
 proc balance_clock_trunk {block_pins} {
-  global lane_port_latency delay_cells
+  global delay_cells
   set block [ord::get_db_block]
   set geometry [trunk_geometry $block_pins]
   set location [list [dict get $geometry root_x] [dict get $geometry trunk_y]]
@@ -458,49 +574,63 @@ proc balance_clock_trunk {block_pins} {
   build_ladders clk 10.0
   set registers [own_register_pins clk]
   set lanes [lmap entry $block_pins {get_pins [[[lindex $entry 0] getInst] getName]/clk}]
-  # The register side overshoots by up to one cell, so the lanes take a second look with the smaller cell alone.
-  set cells $delay_cells
+  # A side overshoots by up to one cell. A BUFx4 ahead of a trunk buffer took 29 ps, so the fine steps are
+  # trunk buffers, and the second look takes them alone.
+  set cells [concat [lrange $delay_cells 0 end-1] [list $::trunk_buffer]]
   for {set round 0} {$round < 2} {incr round} {
     set mean [mean_pin_latency $registers]
     set arrival [mean_pin_latency $lanes]
-    puts [format "clock trunk: registers at %.1f ps, lane pins at %.1f ps, %.1f ps inside the lanes" $mean $arrival \
-      $lane_port_latency]
-    if {$arrival + $lane_port_latency < $mean - 10.0} {
-      insert_delay clk_lanes/A [expr {$mean - $lane_port_latency}] [list mean_pin_latency $lanes] $cells \
-        clk_lanes_delay $location
-    } elseif {$arrival + $lane_port_latency > $mean + 10.0} {
-      insert_delay clk_trunk/A [expr {$arrival + $lane_port_latency}] [list mean_pin_latency $registers] \
-        $cells clk_trunk_delay $location
+    puts [format "clock trunk: registers at %.1f ps, lane pins at %.1f ps" $mean $arrival]
+    set shift [lane_shift $lanes]
+    if {$shift > 10.0} {
+      insert_delay clk_lanes/A [expr {$arrival + $shift}] [list mean_pin_latency $lanes] $cells clk_lanes_delay \
+        $location
+    } elseif {$shift < -10.0} {
+      insert_delay clk_trunk/A [expr {$mean - $shift}] [list mean_pin_latency $registers] $cells clk_trunk_delay \
+        $location
+    } else {
+      break
     }
     estimate_parasitics -placement
-    set cells [lrange $delay_cells end end]
+    set cells [list $::trunk_buffer]
   }
-  set mean [mean_pin_latency $registers]
-  puts [format "clock trunk: registers at %.1f ps, lane pins at %.1f ps against %.1f ps" $mean \
-    [mean_pin_latency $lanes] [expr {$mean - $lane_port_latency}]]
-  foreach lane $lanes {
-    puts [format "clock trunk: %s at %.1f ps" [get_full_name $lane] [clock_pin_latency $lane]]
+  foreach corner {slow fast} {
+    puts [format "clock trunk: at %s registers at %.1f ps, lane pins at %.1f ps" $corner \
+      [mean_corner_latency $registers $corner] [mean_corner_latency $lanes $corner]]
   }
+  lane_shift $lanes
 
-  # Every other clock meets clk at the registers where their data cross, the clk registers that take its data
-  # included. Only the other clock can be delayed.
+  # Every other clock meets clk at the clk registers that take its data, at FF, where a late launch breaks hold.
+  # Only the other clock can be delayed, and only by buffers: a chain of delay cells matched at FF came 84 ps late
+  # at SS, since those cells slow down more than the buffers of the clk tree.
   foreach clock [all_clocks] {
     set name [get_name $clock]
     if {$name eq "clk"} continue
     set into [crossing_register_pins $name clk]
-    set from [crossing_register_pins clk $name]
-    set clk_pins [concat [dict get $into clk] [dict get $from clk]]
-    set own [own_register_pins $name]
-    if {![llength $clk_pins]} {
-      error "clock trunk: no path between $name and clk"
+    if {![llength [dict get $into clk]] || ![llength [dict get $into $name]]} {
+      error "clock trunk: no path from $name into clk"
     }
-    set target [mean_pin_latency $clk_pins]
+    set target [mean_corner_latency [dict get $into clk] fast]
     set port [clock_port $name]
     set root [root_buffer $port {} $::branch_buffer ${name}_root]
-    insert_delay $root/A $target [list mean_pin_latency $own] $delay_cells ${name}_delay [root_location $port]
+    insert_delay $root/A $target [list mean_corner_latency [dict get $into $name] fast] [lrange $delay_cells end end] \
+      ${name}_delay [root_location $port]
     estimate_parasitics -placement
-    puts [format "clock trunk: %s at %.1f ps, clk at %.1f ps on the %d registers that exchange data with it" $name \
-      [mean_pin_latency $own] $target [llength $clk_pins]]
+    report_crossing_latency $name
+  }
+}
+
+# Mean latency at each corner of the registers at both ends of the paths between clock and clk
+proc report_crossing_latency {clock {corners {slow fast}}} {
+  foreach {from to} [list $clock clk clk $clock] {
+    set pins [crossing_register_pins $from $to]
+    foreach corner $corners {
+      set launch [mean_corner_latency [dict get $pins $from] $corner]
+      set capture [mean_corner_latency [dict get $pins $to] $corner]
+      puts [format "clock trunk: %s to %s at %s, %d launching registers at %.1f ps, %d capturing at %.1f ps,\
+        capture less launch %.1f ps" $from $to $corner [llength [dict get $pins $from]] $launch \
+        [llength [dict get $pins $to]] $capture [expr {$capture - $launch}]]
+    }
   }
 }
 

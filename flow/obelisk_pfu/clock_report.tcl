@@ -133,30 +133,22 @@ foreach clock [all_clocks] {
     [tcl::mathfunc::max {*}$depths]]
   puts $stream [format "%-22s %8.1f ps, %.1f%% of the period" "$name 5% of the period" \
     [expr {0.05 * [get_property $clock period]}] 5.0]
+}
 
-  # Lane registers: the lane pin's arrival and the lane's own latency, scaled from the slow corner by the
-  # latest clock tree path of the lane's views
-  if {$name eq "clk" && [dict exists $groups "lane pins"]} {
-    set scale 1.0
-    foreach lib $::env(EXTRA_LIBS) {
-      if {[string match *.slow.lib $lib] || [string match *.$corner.lib $lib]} {
-        set text [exec cat $lib]
-        regexp {timing_type : max_clock_tree_path;[^v]*values\("([-0-9.]+)"\)} $text -> value
-        dict set path [expr {[string match *.slow.lib $lib] ? "slow" : "here"}] $value
-      }
-    }
-    if {$corner ne "slow"} {
-      set scale [expr {[dict get $path here] / [dict get $path slow]}]
-    }
-    set inside [expr {$::lane_port_latency * $scale}]
-    set registers [dict get $groups registers]
-    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-    set lanes [dict get $groups "lane pins"]
-    set lane_mean [expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes]}]
-    puts $stream [format "lane pins aimed at %.1f ps (register mean %.1f less %.1f inside the lane), at %.1f to %.1f ps, lanes' port registers at %.1f ps" \
-      [expr {$mean - $inside}] $mean $inside [tcl::mathfunc::min {*}$lanes] [tcl::mathfunc::max {*}$lanes] \
-      [expr {$lane_mean + $inside}]]
-  }
+# LANE BOUNDARY AND CROSSINGS
+# The lanes through their timing views at this corner, and the registers where aclk and clk data cross
+set lanes [get_pins u_lane*/clk]
+set slacks [lane_boundary_slacks $lanes $corner $corner]
+puts $stream [format "lane boundary: worst setup %.1f ps into the lanes, %.1f ps out; worst hold %.1f ps in, %.1f ps out,\
+  %.1f and %.1f ps at the %dth endpoint" [dict get $slacks setup_in] [dict get $slacks setup_out] \
+  [dict get $slacks worst_hold_in] [dict get $slacks worst_hold_out] [dict get $slacks hold_in] \
+  [dict get $slacks hold_out] $hold_rank]
+foreach {from to} {aclk clk clk aclk} {
+  set pins [crossing_register_pins $from $to]
+  set launch [mean_corner_latency [dict get $pins $from] $corner]
+  set capture [mean_corner_latency [dict get $pins $to] $corner]
+  puts $stream [format "%s to %s: %d launching registers at %.1f ps, %d capturing at %.1f ps, capture less launch %.1f ps" \
+    $from $to [llength [dict get $pins $from]] $launch [llength [dict get $pins $to]] $capture [expr {$capture - $launch}]]
 }
 
 # SLEW AND CELLS

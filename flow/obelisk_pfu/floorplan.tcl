@@ -58,7 +58,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # The channels between the columns carry the buses to the north row and their repeaters. Left open, they drew in
 # whole element buffers of the north lanes, and the global route overflowed where the channels meet the strip
 # (runs/R013). Soft blockages beside both rows keep the global placer out of them, while repair
-# buffers and legalization may still use them. The row channel stays open for the north lanes' clock branches.
+# buffers and legalization may still use them.
 for {set column 1} {$column < 4} {incr column} {
   set left [expr {$west + $column * $column_pitch - $channel_gap}]
   set right [expr {$west + $column * $column_pitch}]
@@ -68,16 +68,55 @@ for {set column 1} {$column < 4} {incr column} {
   }
 }
 
+# ROW CHANNEL
+# Left open, the row channel drew in the north lanes' element registers, 140 um above the clock taps in the strip,
+# and their clock pins saw 150 ps of slew. A soft blockage keeps the global placer out of it, so that every register
+# of the top stands in the strip, while the lanes' clock branches and repair buffers may still use it.
+set core_box [$block getCoreArea]
+create_blockage -region [list [microns [$core_box xMin]] [expr {$south_row + $lane_height}] [microns [$core_box xMax]] \
+  [expr {$south_row + $row_pitch}]] -soft
+
 # PIN BAND
-# Every pin of a south-row lane leaves it downwards into the strip, about 7.5 pins a micron. A band below the halo
-# is kept free of the global placer's cells, so that M2 to M4 there serve mainly those escapes. The blockage is soft
-# because the taps of those rows stand in it.
-for {set column 0} {$column < 4} {incr column} {
-  set left [expr {$west + $column * $column_pitch - $macro_halo}]
-  set right [expr {$west + $column * $column_pitch + $lane_width + $macro_halo}]
-  set top [expr {$south_row - $macro_halo}]
-  create_blockage -region [list $left [expr {$top - $pin_band}] $right $top] -soft
+# Every pin of a lane leaves it downwards on M5, about 7.5 pins a micron. With the strip's M5 straps ending just
+# below the halo, 76 to 84 pins of each lane stood over a strap, had to escape on M6 over the lane, and overflowed
+# the global route there (runs/R013). The rows below each lane's halo are therefore cut for the depth of the band,
+# and the grid's M5 straps stop at the band's lower edge (flow/obelisk_pfu/pdn.tcl), so that every pin can drop on
+# M5 and turn onto M4 before the first strap. No cell or tap stands in the band.
+set band_bottom [expr {$macro_halo + $pin_band}]
+set cut_rows 0
+foreach lane [dict values $lanes] {
+  set box [$lane getBBox]
+  set left [expr {[microns [$box xMin]] - $macro_halo}]
+  set right [expr {[microns [$box xMax]] + $macro_halo}]
+  set top [microns [$box yMin]]
+  set bottom [expr {$top - $band_bottom}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_left [microns [$row_box xMin]]
+    set row_right [microns [$row_box xMax]]
+    if {[microns [$row_box yMin]] < $bottom - 1e-3 || [microns [$row_box yMax]] > $top + 1e-3 ||
+        $row_right <= $left || $row_left >= $right} continue
+    set site [$row getSite]
+    set site_width [microns [$site getWidth]]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    # The pieces either side keep the row's site grid.
+    set west_sites [expr {int(floor(($left - $row_left) / $site_width + 1e-6))}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_sites [$site getWidth]
+    }
+    set east_start [expr {int(ceil(($right - $row_left) / $site_width - 1e-6))}]
+    set east_sites [expr {int(round(($row_right - $row_left) / $site_width)) - $east_start}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $east_start * [$site getWidth]}] $origin_y $orient \
+        HORIZONTAL $east_sites [$site getWidth]
+    }
+    incr cut_rows
+  }
 }
+puts "top: $cut_rows rows cut for [format %.2f $band_bottom] um below the lanes"
 
 # SOUTH PINS
 # The fabric's order, written by flow/obelisk_pfu/pin_order.py.

@@ -54,9 +54,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # LANES
 # The rows end at the placement halo, and the last rail below a lane lay on the edge of a grid halo as wide: no M5
-# strap reached it, and the cells on it read 76 mV on VSS (runs/R013). The straps therefore stop at
-# half the halo.
+# strap reached it, and the cells on it read 76 mV on VSS (runs/R013). The straps therefore stop half a halo short
+# of the last rail. Below a lane the rows end at the pin band (flow/obelisk_pfu/floorplan.tcl), and so do the M5
+# straps, which would otherwise stand under the lane's pins.
 set grid_halo [expr {$macro_halo / 2.0}]
+set band_halo [expr {$macro_halo + $pin_band - $grid_halo}]
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells {pfu_lane} \
-  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+  -halo [list $grid_halo $band_halo $grid_halo $grid_halo]
 add_pdn_connect -grid lanes -layers {M5 M6}

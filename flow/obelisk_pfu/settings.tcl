@@ -13,7 +13,7 @@ set channel 12.0                           ;# between lane columns and rows, at 
 # and a strap pair crosses the pins of both rows at their middle (doc/plan.rst, IR budget).
 set m6_strap_pitch 8.64
 set edge_margin 12.0                       ;# west and east of the lane columns
-set pin_band 2.16                          ;# kept from the placer below the south row's pins, beyond the halo
+set pin_band 2.16                          ;# below each lane's halo, without rows or M5 straps, for the pin escapes
 set core_margin 1.08
 set macro_halo 1.08
 set south_pin_layer M5
@@ -26,8 +26,10 @@ set min_clock_layer M4
 
 # PLACEMENT
 # At 0.55 the tag tracker and the coalescer packed tightly enough to overflow the strip's routing around them
-# (runs/R013), so the placer also spreads cells where its congestion estimate is high.
-set place_density 0.45
+# (runs/R013), so the placer also spreads cells where its congestion estimate is high. At 0.45 the global route still
+# overflowed horizontally over both of them, where they filled 45 to 55% of the strip's area while its east third
+# stood nearly empty (runs/R016).
+set place_density 0.35
 set place_pad 1
 set place_routability_driven 1
 
