@@ -282,7 +282,8 @@ found sound. The findings below are open until the run named in "covered by" sho
      - moderate
      - Latency per corner in doc/integration.rst
      - integration notes
-     - open
+     - latency per corner at the tree stage in doc/integration.rst (``clk`` 593 / 463 / 387 ps at SS / TT / FF,
+       R016, placement parasitics); routed figures open
    * - F9
      - The plan's die table sums 12 um channels where 11.664 um are built, the RTL freeze section gives 10.8 um
        between rows, and the strip holds 49.68 um of rows. ``check_floorplan.py`` read a cell abutting the halo as
@@ -290,4 +291,4 @@ found sound. The findings below are open until the run named in "covered by" sho
      - minor
      - Plan figures as built; the keep-out zone rounded to the database grid
      - doc/plan.rst; ``placed/keepouts`` on the new placement
-     - keep-out fixed (commit 8d67788, 0 cells); plan figures open
+     - keep-out fixed (commit 8d67788, 0 cells); plan figures fixed (commit f75fc67)

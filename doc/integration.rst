@@ -2,10 +2,10 @@
 obelisk-pfu: chip integration
 ===============================
 
-The block is one hardened macro, ``obelisk_pfu``, of 570.24 x 285.12 um (first placement,
-runs/R002-first-placement.rst) with eight ``pfu_lane`` partitions inside. Its ports, registers and reset behaviour
-are specified in doc/interface.rst, and its floorplan, power grid and clocks in doc/plan.rst. This note lists what
-the cluster around it must provide.
+The block is one hardened macro, ``obelisk_pfu``, of 570.24 x 285.12 um with eight ``pfu_lane`` partitions of
+127.008 x 112.32 um inside (both outlines fixed at RTL freeze, doc/plan.rst, Floorplan). Its ports, registers and
+reset behaviour are specified in doc/interface.rst, and its floorplan, power grid and clocks in doc/plan.rst. This
+note lists what the cluster around it must provide and what it can rely on.
 
 Ports and pins
 ==============
@@ -20,9 +20,36 @@ Ports and pins
 Clocks
 ======
 
-``clk`` runs at 1.176 ns. ``aclk`` runs at 2.352 ns, divided from the same source outside the block, with its rising
-edges aligned with every second ``clk`` edge. The block does not synchronize between them and times the crossings as
-paths, so the two clocks must reach its pins with that phase. In scan shift both clock ports run at 10 ns.
+``clk`` runs at 1.176 ns. ``aclk`` runs at 2.352 ns, divided by two from the same source outside the block, with its
+rising edges aligned with every second ``clk`` edge at the block's pins. The block does not synchronize between them
+and times the crossings as paths, so the two clocks must reach its pins with that phase and with the skew between
+the pins inside the clock uncertainty of the SDC. In scan shift both clock ports run at 10 ns.
+
+Inside the block ``clk`` runs from its pin on the west edge along a placed trunk in the strip to 16 taps, and the
+lanes take their branches from the same trunk. ``aclk`` has a tree of its own. The insertion delay from the pin to the registers' clock pins is
+below. ``aclk``'s tree is matched to ``clk``'s at the fast corner on the registers where ``aclk`` data enter the
+``clk`` domain, so at the slow corner ``aclk`` arrives about 60 ps after ``clk``. The chip's clock tree should
+treat each pin as a sink with the latency at its corner.
+
+.. list-table:: Clock latency from the pin to the top's registers (runs/R016, clock tree stage, placement parasitics)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - SS (0.63 V, 100 C)
+     - TT
+     - FF
+   * - ``clk``, mean of 6,646 registers
+     - 593 ps (577 to 626)
+     - 463 ps (450 to 490)
+     - 387 ps (376 to 413)
+   * - ``aclk``, mean of 214 registers
+     - 665 ps (654 to 680)
+     - 492 ps (484 to 503)
+     - 389 ps (383 to 398)
+
+These figures come before routing and rest on R007's lane views. The routed top of R008, with the earlier tree, had
+its registers at 666 to 888 ps at SS, so the routed figures will differ and are given with the top's sign-off.
 
 Resets
 ======
@@ -50,19 +77,59 @@ The endpoint must:
 - close the credit loop (credit pulse at the pin to the next response at the pin) within 6 cycles, so that four
   credits carry the 0.5 responses a cycle of the full element rate.
 
+Scan
+====
+
+Scan shift runs at 10 ns on both clock ports with ``scan_en`` high. There are 36 chains, each from ``scan_in[n]`` to
+``scan_out[n]``, and every chain inverts (the kit's scan flop has only an inverting output).
+
+.. list-table:: Scan chains (as stitched by the flow, runs/R008 and R009)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - chains
+     - clock
+     - length
+   * - 0 to 31, four in each lane (lane k has 4k to 4k+3)
+     - ``clk``
+     - 1,474 flops each
+   * - 32, 33, 34
+     - ``clk``
+     - 2,216, 2,216 and 2,214 flops
+   * - 35
+     - ``aclk``
+     - 214 flops
+
 Power
 =====
 
-VDD and VSS are on M8 and M9 only, and the block's grid is an M8 and M9 mesh. The IR-drop budget assumes VDD and VSS
-bumps on a 50 um pitch each, staggered, each modeled as feed points along the M9 straps under its pad. This pitch is
-to be confirmed by chip integration. The 72 SRAMs are taken at 2.5 mW each, 180 mW in all (estimate). The logic's
-power comes from the sign-off run on the sustained workload.
+VDD and VSS are on M8 and M9 only, and the block's grid is an M8 and M9 mesh over M7 and M6 straps. The IR-drop budget
+assumes VDD and VSS bumps on a 50 um pitch each, the VSS array offset by about half a pitch, each bump feeding the M9
+straps under its 16 um pad (``scripts/bump_sources.py``). This pitch is to be confirmed by chip integration.
+
+.. list-table:: Supply per rail at 0.7 V (sign-off power of runs/R008, typical corner, sustained workload)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part
+     - power
+     - current per rail
+   * - one lane
+     - 50.23 mW
+     - 72 mA
+   * - whole block
+     - 422.0 mW
+     - 603 mA
+
+The memories are modeled with an estimate of 2.5 mW each (doc/plan.rst, Power grid and IR drop), so these figures
+are estimates. The R008 layout had router shorts, so its figures stand until a routed top without them is signed
+off.
 
 Hand-off views
 ==============
 
-The hand-off for each level (``pfu_lane`` and ``obelisk_pfu``) is GDS, LEF, Liberty, netlist, SPEF and SDC, built by
-the Makefile, together with the ECO scripts and patches in eco/. Neither level is routed yet. The lane's LEF and its
-slow and fast Liberty views are written from its placed database only so that the top can be placed (R002), and
-are not hand-off views. The changed-instance counts and the worst setup and hold slack before and after the kit
-update will be recorded in runs/.
+The hand-off for each level (``pfu_lane`` and ``obelisk_pfu``) is GDS, LEF, Liberty at the slow, typical and fast
+corners, the netlist, SPEF at each corner and the SDC of each mode, built by ``make handoff`` after the kit-update
+ECO (doc/eco.rst). The state of sign-off for each level is given in the README and in signoff/pending. At this
+commit neither level is signed off: the lane's last whole sign-off run is R007's, and the top's routed pass (R008)
+predates its new floorplan and clock trunk, so no hand-off view is final yet.
