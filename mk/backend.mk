@@ -113,10 +113,10 @@ route_picture = $(PYTHON_EXE) scripts/route_picture.py $@ $(1) build/obelisk_pfu
   build/obelisk_pfu/reports/5_1_grt.guide build/obelisk_pfu/reports/5_1_grt.repair_congestion.rpt $(2) \
   $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS) $(LANE_VIEW_DIR)/pfu_lane.lef
 
-build/obelisk_pfu/reports/5_1_grt.png: build/obelisk_pfu/reports/5_1_grt.def scripts/route_picture.py
+build/obelisk_pfu/reports/5_1_grt.png: build/obelisk_pfu/reports/5_1_grt.def scripts/route_picture.py scripts/layout_picture.py
 	$(call route_picture,1000,)
 
-build/obelisk_pfu/reports/5_1_grt.band.png: build/obelisk_pfu/reports/5_1_grt.def scripts/route_picture.py
+build/obelisk_pfu/reports/5_1_grt.band.png: build/obelisk_pfu/reports/5_1_grt.def scripts/route_picture.py scripts/layout_picture.py
 	$(call route_picture,1000,$(BAND_WINDOW))
 
 .PHONY: figures-top

@@ -1,41 +1,16 @@
-import os
-import re
 import sys
 
-import klayout.db as db
-import klayout.lay as lay
+import layout_picture
 
 # Picture of a placed or routed DEF with the global router's overflow marked, for the run records.
 # Usage: congestion_picture.py OUT.png WIDTH_PX LAYOUT CONGESTION_REPORT [LEF ...]
 out_path, width, layout_path, report_path = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4]
 lef_paths = sys.argv[5:]
-for path in [layout_path, report_path]:
-    if not os.path.exists(path):
-        sys.exit(f"congestion_picture: no file at {path}")
-
-options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_paths]
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.macro_resolution_mode = 1
-
-view = lay.LayoutView()
-index = view.load_layout(layout_path, options, True)
-layout = view.cellview(index).layout()
-top = view.cellview(index).cell
-view.max_hier()
+view, layout, top = layout_picture.load(layout_path, lef_paths, "congestion_picture")
 
 # OVERFLOW
 # Each overflowing gcell is drawn a few microns wide so that it shows at the picture's scale.
-pattern = re.compile(r"comment: capacity:(\d+) usage:(\d+) overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - "
-                     r"\(([\d.]+), ([\d.]+)\)")
-marks = layout.layer(db.LayerInfo(999, 0, "overflow"))
-count = 0
-with open(report_path) as stream:
-    for match in pattern.finditer(stream.read()):
-        x0, y0, x1, y1 = (float(value) for value in match.groups()[3:])
-        middle = db.DPoint((x0 + x1) / 2, (y0 + y1) / 2)
-        top.shapes(marks).insert(db.DBox(middle.x - 1.5, middle.y - 1.5, middle.x + 1.5, middle.y + 1.5))
-        count += 1
+count = layout_picture.mark_overflow(layout, top, report_path, 1.5, "congestion_picture")
 view.add_missing_layers()
 
 # Supply straps and the lanes' pins hide the placement: show the cells, the lane outlines and the overflow.

@@ -3,7 +3,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+import layout_picture
 
 # Picture of a globally routed DEF with its route guides drawn on their signal layers and the router's overflow
 # marked, for the run records.
@@ -15,20 +16,9 @@ window = None
 if rest and re.fullmatch(r"[-\d.]+(,[-\d.]+){3}", rest[0]):
     window = [float(value) for value in rest.pop(0).split(",")]
 lef_paths = rest
-for path in [def_path, guide_path, report_path]:
-    if not os.path.exists(path):
-        sys.exit(f"route_picture: no file at {path}")
-
-options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_paths]
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.macro_resolution_mode = 1
-
-view = lay.LayoutView()
-index = view.load_layout(def_path, options, True)
-layout = view.cellview(index).layout()
-top = view.cellview(index).cell
-view.max_hier()
+if not os.path.exists(guide_path):
+    sys.exit(f"route_picture: no file at {guide_path}")
+view, layout, top = layout_picture.load(def_path, lef_paths, "route_picture")
 
 with open(def_path) as stream:
     header = stream.read(20000)
@@ -65,16 +55,7 @@ with open(guide_path) as stream:
         counts[name] = counts.get(name, 0) + 1
 
 # OVERFLOW
-overflow = re.compile(r"comment: capacity:(\d+) usage:(\d+) overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - "
-                      r"\(([\d.]+), ([\d.]+)\)")
-marks = layout.layer(db.LayerInfo(999, 0, "overflow"))
-marked = 0
-with open(report_path) as stream:
-    for match in overflow.finditer(stream.read()):
-        x0, y0, x1, y1 = (float(value) for value in match.groups()[3:])
-        middle = db.DPoint((x0 + x1) / 2, (y0 + y1) / 2)
-        top.shapes(marks).insert(db.DBox(middle.x - 2, middle.y - 2, middle.x + 2, middle.y + 2))
-        marked += 1
+marked = layout_picture.mark_overflow(layout, top, report_path, 2, "route_picture")
 view.add_missing_layers()
 
 # The DEF's own metal is the supply grid and hides the rest: show cells, lane outlines, guides and overflow.
