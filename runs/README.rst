@@ -288,3 +288,23 @@ area is standard-cell area in um2.
      - 
      - 1 marker, LVS clean
      - 24,898 cells, 4,198.7 um2, 54% with memories
+   * - R016
+     - 2662e98
+     - obelisk_pfu
+     - clock tree and global route with repair on the new floorplan (R007's lane views)
+     - -81.2
+     - -918.4
+     - -28.2 (FF)
+     - 0 first route, 28 after repair
+     - 
+     - 38,799 cells
+   * - R017
+     - 3c868bc
+     - obelisk_pfu
+     - as R016, over R015's final lane views
+     - -57.7
+     - -489.9
+     - -1.8 (FF)
+     - 37 first route, 13 after repair
+     - 
+     - 39,128 cells
