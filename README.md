@@ -16,8 +16,9 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Figures come from the run or commit named beside them (records in [runs/](runs/README.rst)); this table stands as of
-commit 2662e98 (the lane's whole sign-off run R015 on the database of commit d97c582; the top's first routed pass and
-whole sign-off run, R008; the top's new floorplan, tree and global route, R016, judged before detailed routing). The
+commit 0bec604 (the lane's whole sign-off run R015 on the database of commit d97c582; the top's first routed pass and
+whole sign-off run, R008; the top's new floorplan, tree and global route, R016 over R007's lane views and R017 over
+R015's, judged before detailed routing). The
 design is **not signed off**. The lane's sign-off run (R015) passes setup with +36.3 ps at SS, hold, LVS, DRC,
 clocks and equivalence, and misses three items: one router marker (M1 spacing at a cell abutment), one net over the
 slew limit (364 ps against 320) and VSS drop (0.528% against 0.5%). The top is routed only once (R008), over 12,943
@@ -76,7 +77,8 @@ every top stage reads the lane's final views). On the new floorplan (R016, over 
 320 ps slew limit at the lane pins, a pin band without rows or M5 straps below every lane, a placed clock trunk with
 16 taps whose port registers lie within 35.7 ps of their mean at SS, and a global route with zero overflow before
 repair and 28 after it. Setup at global route is -81.2 ps at SS and hold -28.2 ps at FF, since the route after the
-repair undoes part of it. The independent review of the floorplan and trunk (doc/design_review.rst, F1 to F9) has
+repair undoes part of it. Over the lane's final views of R015 the same flow (R017) ends its global route with 13
+overflows, -57.7 ps of setup and -1.8 ps of hold, but its tree leaves eight clock pins at 74.5 ps of slew at TT. The independent review of the floorplan and trunk (doc/design_review.rst, F1 to F9) has
 F1, F4, F6, F8 and F9 answered at the tree stage, F3 partly (22 lane pins and some port nets over the slew limit after
 the global route), F2 (overflow after repair) open, and F5 and F7 (routed slew, routed IR drop) waiting for a routed
 top.
