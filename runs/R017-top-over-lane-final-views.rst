@@ -64,4 +64,9 @@ and eight register clock pins of the request tag exceed the clock-pin slew limit
 Neither the cause of those eight nor the difference in the first route's overflow has been looked into. The figures
 of this run, not R016's, are the ones that a top over the lane's final views starts from.
 
+The global route with its guides on the signal layers and its four overflowing gcells after repair, from ``make
+figures-top`` (colours as in R016):
+
+.. image:: img/R017_obelisk_pfu_grt.png
+
 Not checked: the detailed route, sign-off, and flat timing.
