@@ -308,3 +308,13 @@ area is standard-cell area in um2.
      - 37 first route, 13 after repair
      - 
      - 39,128 cells
+   * - R018
+     - 12e5545
+     - pfu_lane
+     - repair stage with slew swap and abutment move, finished database, whole sign-off run
+     - +36.9
+     - 0
+     - +9.8
+     - 
+     - 0 markers, LVS clean
+     - 24,898 cells, 4,198.7 um2, 54% with memories

@@ -15,22 +15,21 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Figures come from the run or commit named beside them (records in [runs/](runs/README.rst)); this table stands as of
-commit 0bec604 (the lane's whole sign-off run R015 on the database of commit d97c582; the top's first routed pass and
-whole sign-off run, R008; the top's new floorplan, tree and global route, R016 over R007's lane views and R017 over
-R015's, judged before detailed routing). The
-design is **not signed off**. The lane's sign-off run (R015) passes setup with +36.3 ps at SS, hold, LVS, DRC,
-clocks and equivalence, and misses three items: one router marker (M1 spacing at a cell abutment), one net over the
-slew limit (364 ps against 320) and VSS drop (0.528% against 0.5%). The top is routed only once (R008), over 12,943
-global-route overflows, and fails routing, DRC, LVS, timing and IR drop there. Its new floorplan, grid and clock
-trunk reach a global route with zero overflow before repair and 28 after it, with setup at -81.2 ps (R016); it has
-not been routed in detail.
+Figures come from the run or commit named beside them (records in [runs/](runs/README.rst)). The lane's figures
+come from its database of commit 12e5545 and that database's sign-off run (R018); the rest stands as of commit
+0bec604: the top's first routed pass and whole sign-off run (R008), and the top's new floorplan, tree and global
+route over R007's lane views (R016) and over R015's (R017), judged before detailed routing. The design is **not
+signed off**. The lane's sign-off run (R018) passes 25 checks, among them setup with +36.9 ps at SS, hold, routing
+(no marker), electrical, LVS, DRC, clocks and equivalence, and leaves one item open: VSS drop (0.528% against 0.5%).
+The top is routed only once (R008), over 12,943 global-route overflows, and fails routing, DRC, LVS, timing and IR
+drop there. Its new floorplan, grid and clock trunk reach a global route with 13 to 28 overflows after repair and
+setup at -57.7 to -81.2 ps (R016, R017); it has not been routed in detail.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.3 ps at SS (sign-off, R015); top -425.9 ps at SS (sign-off, first routed pass, no repair after global route, R008), -81.2 ps at global route on the new floorplan (R016); flat across both levels -563.9 ps (R007 and R008) | R015, R008, R016 |
-| setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.3 ps (R015); top not met | R015, R016 |
-| hold at SS and FF | met | lane +9.8 ps (sign-off, R015; +21.7 ps at SS on the flow's extraction); top -154.2 ps at FF (sign-off, R008), -28.2 ps at FF at global route on the new floorplan (R016) | R015, R008, R016 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.9 ps at SS (sign-off, R018); top -425.9 ps at SS (sign-off, first routed pass, no repair after global route, R008), -81.2 ps at global route on the new floorplan (R016); flat across both levels -563.9 ps (R007 and R008) | R018, R008, R016 |
+| setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.9 ps (R018); top not met | R018, R016 |
+| hold at SS and FF | met | lane +9.8 ps (sign-off, R018; +21.7 ps at SS on the flow's extraction); top -154.2 ps at FF (sign-off, R008), -28.2 ps at FF at global route on the new floorplan (R016) | R018, R008, R016 |
 | sustained throughput | at least 7.0 elements a cycle | 7.909 | bench `+test=workload`, commit 9e94643 |
 | resident throughput | 8 elements a cycle | 8.000 | bench `+test=resident`, commit 9e94643 |
 | fill to element | at most 7 cycles | 6 | bench `+test=latency`, commit 9e94643 |
@@ -43,7 +42,7 @@ not been routed in detail.
 | coverage | 90% of lines and branches | top 99.65% and 99.58%, lane 100% and 100% | `signoff --only coverage`, commit 9ab0b29 |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 20, lane 30 and 19 | `signoff --only mutants`, commit 3c852d3; lane also R007 |
 | SLVT share | at most 35% of cells | lane 0.2% (routed, R015), top 0.8% (routed, R008) | R015, R008 |
-| static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane VDD within, VSS 0.528% (3.70 mV at a clock root beside the pending-queue memory, sign-off, R015); top 9.68% VDD and 38.5% VSS at sign-off on its first routed pass (with VDD-to-VSS shorts), 1.61% and 1.64% on the new grid in analyze_power_grid on the placed top | R015, R008, R016 |
+| static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane VDD within, VSS 0.528% (3.70 mV at a clock root beside the pending-queue memory, sign-off, R015 and R018); top 9.68% VDD and 38.5% VSS at sign-off on its first routed pass (with VDD-to-VSS shorts), 1.61% and 1.64% on the new grid in analyze_power_grid on the placed top | R015, R008, R016 |
 | kit update ECO | at most 10% of cells changed | lane 9.24% before its route (R007's database), top's replacement plan 9.90%; no ECO database routed | R014 |
 
 ## What is closed and what is open
@@ -60,16 +59,15 @@ sign-off goals of both levels: the lane 127.008 x 112.32 um, the die 570.24 x 28
 
 Lane: the third pass (runs/R009) stacks the banks 48 nm apart, which removes the six M4 markers at the banks, and
 repairs to 40 ps at the tree and the global route; it routes to 6 markers with +19.4 ps of setup at SS. The repair
-stage on the routed database (`5_3_fix`) swaps threshold voltages for setup, buffers hold with the other cells
-locked and routes again what it touched. When its route stops on a pin without an access point (DRT-1231, twice on
-scan-enable pins of untouched flops), the stage starts again from the routed database with that pin's net unwired.
-On R009's route it finished with one marker (R015), and the lane's whole sign-off run passes 23 checks, among them
-setup (+36.3 ps at SS, above the 25 ps margin), hold, LVS, DRC, clocks, equivalence and the bench. It misses routing
-(one M1 spacing marker where the pins of two abutting cells meet, left by both routes of those nets), electrical (one
-net at 364 ps against 320, already over on R009's route) and IR drop (VSS 0.528% against 0.5% at a clock root beside
-the pending-queue memory). The stage now moves a cell off such an M1 marker and gives a net over the slew limit an
-SLVT driver of the same footprint (commits 9461f2b, 12e5545); both were checked in scratch sessions on R009's route,
-and the stage with them has not finished a run. The IR miss needs a change of the lane's grid or placement.
+stage on the routed database (`5_3_fix`) swaps threshold voltages for setup, gives a net over the slew limit an SLVT
+driver of the same footprint, moves a cell one site off an M1 marker between abutting cells, buffers hold with the
+other cells locked and routes again what it touched. When its route stops on a pin without an access point
+(DRT-1231, twice on scan-enable pins of untouched flops, R015), the stage starts again from the routed database with
+that pin's net unwired, and the pins found so far are listed in `flow/pfu_lane/fix_unwire.txt`. On R009's route it
+ends with no marker (R018, 5,461 s on eight threads), and the lane's whole sign-off run passes 25 checks: setup
++36.9 ps at SS (above the 25 ps margin), hold +9.8 ps, routing, electrical, LVS, DRC, clocks, equivalence, the bench,
+coverage and mutants. The one open item is VSS drop, 0.528% against 0.5% at a clock root beside the pending-queue
+memory, which needs a change of the lane's grid or placement, so the lane is not signed off.
 
 Top: the flow faults behind four of R008's sign-off misses are fixed in the flow but not yet in a routed top (the
 scan restitch renames a port's old net, R010; repair after the global route runs in a session of its own, R011;
@@ -83,7 +81,7 @@ F1, F4, F6, F8 and F9 answered at the tree stage, F3 partly (22 lane pins and so
 the global route), F2 (overflow after repair) open, and F5 and F7 (routed slew, routed IR drop) waiting for a routed
 top.
 
-Open: the lane's three misses above; the top's detailed route, its timing and a routed sign-off run; the kit-update
+Open: the lane's VSS drop; the top's detailed route, its timing and a routed sign-off run; the kit-update
 ECO's routed databases on both levels, whose detailed route over a routed database takes as long as a full route
 (R014); the hand-off views, which `make handoff` builds only after the ECO. Three mutants survive the bench, for
 reasons given in doc/plan.rst. Every open item stands in [signoff/pending](signoff/pending) with its reason.
