@@ -115,6 +115,90 @@ foreach {match sources x0 y0 x1 y1} [regexp -all -inline $pattern $markers] {
   }
 }
 
+# MEMORY CLOCK ROOT AT A ROW STUB
+# The memories' clock root is placed amid their clock pins when the tree is built (flow/backend.tcl). In the lane
+# that point fell on the last 4 um of a row west of the pending-queue memory, past the row's last M5 strap: the
+# root's current (19.4 uW, the largest of any standard cell in sign-off's power) ran along the M1 and M2 rails to
+# that strap, and sign-off read 0.528% VSS drop there against 0.5% (R015, R018). A root whose row has no strap on
+# one side of it moves to the free site of its row nearest the row's last strap on the other side, and its nets are
+# routed again.
+proc supply_straps {block} {
+  set xs {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  return [lsort -integer -unique $xs]
+}
+
+proc row_at {block inst} {
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area yMin] == [$box yMin] && [$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax]} {
+      return $row
+    }
+  }
+  error "fix: [$inst getName] lies on no row"
+}
+
+set straps [supply_straps $block]
+foreach inst [$block getInsts] {
+  if {![string match *_memory_root [$inst getName]]} continue
+  set box [$inst getBBox]
+  set row [row_at $block $inst]
+  set area [$row getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set west {}
+  set east {}
+  foreach x $straps {
+    if {$x < [$area xMin] || $x > [$area xMax]} continue
+    if {$x <= $centre} { set west $x } elseif {$east eq ""} { set east $x }
+  }
+  if {$west ne "" && $east ne ""} continue
+  if {$west eq "" && $east eq ""} {
+    error "fix: the row of [$inst getName] meets no M5 strap"
+  }
+  set target [expr {$west eq "" ? $east : $west}]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set sites {}
+  for {set x [$area xMin]} {$x + $width <= [$area xMax]} {incr x $site_width} {
+    set distance [expr {abs($x + $width / 2 - $target)}]
+    if {$distance < abs($centre - $target)} {
+      lappend sites [list $x $distance]
+    }
+  }
+  set best {}
+  foreach site [lsort -integer -index 1 $sites] {
+    set x [lindex $site 0]
+    if {[site_is_free $block $x [expr {$x + $width}] [$box yMin] [$box yMax]]} {
+      set best $site
+      break
+    }
+  }
+  if {$best eq ""} {
+    puts "fix: no free site nearer a strap for [$inst getName]"
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [lindex $best 0] $y
+  puts [format "fix: %s moved %.3f um to %.3f um, %.3f um from the strap at %.3f um; its row ends %.3f um past it" \
+    [$inst getName] [expr {double([lindex $best 0] - $x) / $dbu}] [expr {double([lindex $best 0]) / $dbu}] \
+    [expr {double([lindex $best 1]) / $dbu}] [expr {double($target) / $dbu}] \
+    [expr {double($west eq "" ? $target - [$area xMin] : [$area xMax] - $target) / $dbu}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $reroute} {
+      lappend reroute $net
+    }
+  }
+}
+
 # SETUP
 # Threshold-voltage swaps keep each cell's footprint and pins, so no wire moves.
 repair_timing -setup -setup_margin $fix_setup_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
