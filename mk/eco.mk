@@ -67,9 +67,11 @@ $$($(1)_ECO_DIR)/eco_placed.odb: $$($(1)_ECO_DIR)/plan.tcl eco/eco.tcl eco/commo
 	$$($(1)_ECO_OPENROAD) eco/eco.tcl > $$($(1)_ECO_DIR)/logs/eco.log 2>&1 \
 	  || (tail -30 $$($(1)_ECO_DIR)/logs/eco.log; exit 1)
 
-$$($(1)_ECO_DIR)/eco_routed.odb: $$($(1)_ECO_DIR)/eco_placed.odb eco/route.tcl
-	$$($(1)_ECO_OPENROAD) eco/route.tcl > $$($(1)_ECO_DIR)/logs/route.log 2>&1 \
-	  || (tail -30 $$($(1)_ECO_DIR)/logs/route.log; exit 1)
+# The route stops on a pin without access point with status 3, and flow/fix_loop.sh starts it again with that pin's
+# net unwired, as in the repair stage.
+$$($(1)_ECO_DIR)/eco_routed.odb: $$($(1)_ECO_DIR)/eco_placed.odb eco/route.tcl flow/fix_loop.sh
+	flow/fix_loop.sh $$($(1)_ECO_DIR)/logs/route.log $$($(1)_ECO_DIR)/eco_route.unwire env \
+	  UNWIRE_FILE=$$(abspath $$($(1)_ECO_DIR))/eco_route.unwire $$($(1)_ECO_OPENROAD) eco/route.tcl
 
 $$($(1)_ECO_DIR)/vt_swaps.txt: $$($(1)_ECO_DIR)/eco_routed.odb eco/polish.tcl eco/common.tcl
 	$$($(1)_ECO_OPENROAD) eco/polish.tcl > $$($(1)_ECO_DIR)/logs/polish.log 2>&1 \
