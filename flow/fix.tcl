@@ -206,9 +206,11 @@ repair_timing -setup -setup_margin $fix_setup_margin -match_cell_footprint -skip
 
 # SLEW
 # The route can leave a net over the slew limit that the repair at global route had met on its estimate (R009:
-# _17173_, a NAND4xp25 driving 27 um, 367 ps at SS against 320). Its driver takes the SLVT cell of its footprint,
-# which keeps the wires. repair_design cannot run here: it rebuilds each net from global routes, which the routed
-# nets no longer have in the router's incremental mode (RSZ-0074).
+# _17173_, a NAND4xp25 driving 27 um, 367 ps at SS against 320). repair_design cannot run here: it rebuilds each
+# net from global routes, which the routed nets no longer have in the router's incremental mode (RSZ-0074). The SLVT
+# cell of the driver's own footprint met the limit on the route that it was chosen on, but the stage's own route
+# then took the net to 341 ps at sign-off (R019). So the driver takes the next larger drive of its function, in
+# SLVT, outside the don't-use list; it is legalized with the hold buffers below, and its nets are routed again.
 proc slew_violations {} {
   set pins {}
   with_output_to_variable text {report_check_types -max_slew -violators -digits 2}
@@ -220,18 +222,54 @@ proc slew_violations {} {
   return $pins
 }
 
-set swapped 0
+proc drive_strength {drive} {
+  if {[regexp {^xp(\d+)$} $drive -> digits]} {
+    return [expr {double("0.$digits")}]
+  }
+  return [string range $drive 1 end]
+}
+
+# The next larger drive of a master's function in SLVT, or "" where the kit has none
+proc stronger_master {master banned} {
+  if {![regexp {^([A-Z0-9]+?)(xp\d+|x\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> function drive suffix]} {
+    return ""
+  }
+  set own [drive_strength $drive]
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${function}(xp\\d+|x\\d+)f?_ASAP7_75t_SL\$" $name -> other] || $name in $banned} continue
+      set strength [drive_strength $other]
+      if {$strength <= $own} continue
+      if {$best eq "" || $strength < [lindex $best 1]} {
+        set best [list $candidate $strength]
+      }
+    }
+  }
+  return [lindex $best 0]
+}
+
+set stream [open $::env(DONT_USE)]
+set banned [split [string trim [read $stream]] "\n"]
+close $stream
+set slew_resized {}
 foreach pin [slew_violations] {
   set net [get_nets -of_objects [get_pins $pin]]
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
     set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {$inst in $slew_resized} continue
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base]} continue
-    set faster [[ord::get_db] findMaster ${base}SL]
-    if {$faster eq "NULL"} continue
-    $inst swapMaster $faster
-    incr swapped
-    puts "fix: [$inst getName] $master to ${base}SL for the slew at $pin"
+    set stronger [stronger_master $master $banned]
+    if {$stronger eq ""} {
+      puts "fix: no stronger cell than $master for the slew at $pin"
+      continue
+    }
+    if {![$inst swapMaster $stronger]} {
+      error "fix: [$inst getName] cannot take [$stronger getName]"
+    }
+    lappend slew_resized $inst
+    puts "fix: [$inst getName] $master to [$stronger getName] for the slew at $pin"
   }
 }
 foreach pin [slew_violations] {
@@ -256,7 +294,10 @@ if {[worst_slack fast min] < $fix_hold_margin * 1e-12} {
   repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $fix_hold_buffer_percent
 }
 set added {}
-set resized {}
+set resized $slew_resized
+foreach inst $slew_resized {
+  $inst setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
