@@ -318,3 +318,13 @@ area is standard-cell area in um2.
      - 
      - 0 markers, LVS clean
      - 24,898 cells, 4,198.7 um2, 54% with memories
+   * - R019
+     - 0db9dcf
+     - pfu_lane
+     - repair stage with the memory clock root moved off its row stub, whole sign-off run
+     - +36.2
+     - 0
+     - +9.8
+     - 
+     - 0 markers, LVS clean; IR 0.40% / 0.41%; slew 341 ps on one net
+     - 24,898 cells, 54% with memories

@@ -31,8 +31,8 @@ pfu_lane,excepted_endpoints,0
 pfu_lane,exceptions,1
 pfu_lane,hold_slack_ns,0.009783
 pfu_lane,period_ns,1.176
-pfu_lane,power_mw,50.1926
-pfu_lane,setup_slack_ns,0.036877
+pfu_lane,power_mw,50.1914
+pfu_lane,setup_slack_ns,0.036242
 pfu_lane,synth_cells,20440
 pfu_lane,timed_endpoints,31678
-pfu_lane,wire_length_um,237428
+pfu_lane,wire_length_um,237435
