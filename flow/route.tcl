@@ -82,20 +82,66 @@ if {$step eq "global"} {
   load_stage $out/5_1_grt_unrepaired.odb
   apply_flow_constraints
 
+  # Settings of this step that a level may leave out
+  if {![info exists grt_repair_rounds]} { set grt_repair_rounds 1 }
+  if {![info exists max_port_driver_distance]} { set max_port_driver_distance 20 }
+
+  # PORT DRIVERS
+  # An output port's own buffer stays where the placer left it, beside the logic that feeds it, and repair_design
+  # does not buffer a port's net: the top's scan_out[34] net ran 745 ps of slew at global route (runs/R017). A cell
+  # that drives a port and nothing else, farther from it than max_port_driver_distance (um), moves to the port's
+  # nearest point of the core, and repair then buffers the internal net that feeds it.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set net [$bterm getNet]
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] != 1} continue
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set pins [$bterm getBPins]
+    if {![llength $pins]} continue
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    if {hypot($px - $x, $py - $y) <= $max_port_driver_distance * $dbu} continue
+    set master [$inst getMaster]
+    set tx [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set ty [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $tx $ty
+    incr moved
+  }
+  puts "route: $moved port drivers moved to their ports"
+  if {$moved} {
+    detailed_placement
+  }
+
   # TIMING REPAIR
   # Repair in a fresh session, without the router's incremental mode, then route every net again. With the top's
   # overflow, the incremental update after legalization crashed (grt::GlobalRouter::addDirtyNet), and repair on the
-  # global route's parasitics stayed in its first iteration for over 35 minutes (runs/R008).
-  estimate_parasitics -$grt_repair_parasitics
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  detailed_placement
-  check_placement -verbose
-  puts "route: repair [expr {[clock seconds] - $start}] s"
+  # global route's parasitics stayed in its first iteration for over 35 minutes (runs/R008). The first route after
+  # repair lost part of it (setup -35.0 ps on the first route's parasitics, -57.7 ps after the second route, runs/R017),
+  # so the repair runs again on each new route's parasitics, grt_repair_rounds times in all.
+  for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
+    if {$round > 1} {
+      estimate_parasitics -global_routing
+      report_timing_summary 5_1_grt_round$round
+    }
+    estimate_parasitics -$grt_repair_parasitics
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    detailed_placement
+    check_placement -verbose
+    puts "route: repair round $round [expr {[clock seconds] - $start}] s"
 
-  # GLOBAL ROUTE
-  route_globally $out/reports/5_1_grt.repair_congestion.rpt -verbose
+    # GLOBAL ROUTE
+    route_globally $out/reports/5_1_grt.repair_congestion.rpt -verbose
+  }
   global_connect
 
   # ANTENNAS

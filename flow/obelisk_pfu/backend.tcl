@@ -44,11 +44,18 @@ set grt_drop_ndr 1
 # the route's parasitics show (runs/R016).
 set grt_repair_parasitics global_routing
 set grt_repair separate
+# The route after repair lost part of it: setup -35.0 ps on the first route's parasitics, -57.7 ps on the second
+# route's (runs/R017). A second round repairs on the second route's parasitics and routes once more.
+set grt_repair_rounds 2
+# A cell that drives an output port alone moves next to the port when it lies farther than this (um), so that its
+# long wire becomes an internal net that repair buffers (runs/R017: scan_out[34] at 745 ps of slew).
+set max_port_driver_distance 20
 
 # DETAILED ROUTE
-# One pass only, routed for a first whole sign-off run. On R008's overflowing route the first pass had reached 80%
+# Five passes (iterations 0 to 4), as the lane's, on a global route without overflow; the repair stage then routes
+# the nets of what is left up to its own last iteration. R008's one pass over an overflowing route had reached 80%
 # with 19,307 markers after 55 minutes on six threads.
-set route_end_iteration 0
+set route_end_iteration 4
 
 # FILL
 # Each threshold voltage has fillers of its own, since a filler must continue its neighbours' implant.
