@@ -41,6 +41,45 @@ if {$step eq "global"} {
     }
     puts "route: non-default rules taken off $dropped nets"
   }
+  # PORT DRIVERS
+  # An output port's own buffer stays where the placer left it, beside the logic that feeds it, and repair_design
+  # does not buffer a port's net: the top's scan_out[34] net ran 745 ps of slew at global route (runs/R017). In a
+  # level that sets max_port_driver_distance (um), a cell that drives an output port and nothing else, farther from
+  # it than that, moves to the port's nearest point of the core before the global route, and the repair after the
+  # route buffers the internal net that feeds it. Moved after the route, the cells' nets lost their routes and
+  # repair_design stopped (RSZ-0074).
+  if {[info exists max_port_driver_distance]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+      set net [$bterm getNet]
+      if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] != 1} continue
+      set iterm [lindex [$net getITerms] 0]
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      set pins [$bterm getBPins]
+      if {![llength $pins]} continue
+      set box [lindex [[lindex $pins 0] getBoxes] 0]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [$inst getLocation] x y
+      if {hypot($px - $x, $py - $y) <= $max_port_driver_distance * $dbu} continue
+      set master [$inst getMaster]
+      set tx [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set ty [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $tx $ty
+      incr moved
+    }
+    puts "route: $moved port drivers moved to their ports"
+    if {$moved} {
+      detailed_placement
+      check_placement -verbose
+    }
+  }
+
   route_globally $out/reports/5_1_grt.congestion.rpt -verbose
   estimate_parasitics -global_routing
   report_timing_summary 5_1_grt_before_repair
@@ -84,41 +123,6 @@ if {$step eq "global"} {
 
   # Settings of this step that a level may leave out
   if {![info exists grt_repair_rounds]} { set grt_repair_rounds 1 }
-  if {![info exists max_port_driver_distance]} { set max_port_driver_distance 20 }
-
-  # PORT DRIVERS
-  # An output port's own buffer stays where the placer left it, beside the logic that feeds it, and repair_design
-  # does not buffer a port's net: the top's scan_out[34] net ran 745 ps of slew at global route (runs/R017). A cell
-  # that drives a port and nothing else, farther from it than max_port_driver_distance (um), moves to the port's
-  # nearest point of the core, and repair then buffers the internal net that feeds it.
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set moved 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-    set net [$bterm getNet]
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] != 1} continue
-    set iterm [lindex [$net getITerms] 0]
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    set pins [$bterm getBPins]
-    if {![llength $pins]} continue
-    set box [lindex [[lindex $pins 0] getBoxes] 0]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [$inst getLocation] x y
-    if {hypot($px - $x, $py - $y) <= $max_port_driver_distance * $dbu} continue
-    set master [$inst getMaster]
-    set tx [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set ty [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $inst setLocation $tx $ty
-    incr moved
-  }
-  puts "route: $moved port drivers moved to their ports"
-  if {$moved} {
-    detailed_placement
-  }
 
   # TIMING REPAIR
   # Repair in a fresh session, without the router's incremental mode, then route every net again. With the top's
