@@ -429,7 +429,22 @@ repair to a few dozen threshold-voltage swaps. The flow repairs the lane to 40 p
 route, since detailed routing took up to 36 ps from the window's clock-gate enables (R007). A stage on the routed
 database (``5_3_fix``) then extracts the route, swaps threshold voltages on the failing paths up to 30 ps (the swaps
 keep every cell's footprint, so no wire moves), buffers hold to 10 ps at FF, and routes again only the nets that it
-changed and those named in the router's markers.
+changed and those named in the router's markers. The same stage gives a driver over the slew limit the next larger
+drive of its function in SLVT (the SLVT twin of its own footprint met the limit only on the route it was judged on,
+R019), and moves the memories' clock root, where it ends up on a row stub past the row's last M5 strap, to that
+strap (R019: VSS drop 0.528% to 0.41%).
+
+The top repairs after the global route in a session of its own, on the route's parasitics, and routes every net
+again; a second round repairs on that route and routes once more (R021). Each full route undid part of the repair
+before it (-54.9 and -53.1 ps at SS after repairs to +10.0 and +10.3 ps), so this loop does not converge, and the
+next form routes only the nets that the repair touched. Output ports' own drivers move next to their ports before
+the route, so that repair buffers the long internal net instead of leaving the port's net unbuffered (R017:
+``scan_out[34]`` at 745 ps).
+
+The scan ports' budget assumed about 400 ps of wire from a port to the farthest lane. On R021's route the path from
+``scan_in[28]`` to ``u_lane7/scan_in[0]`` takes 592 ps through eight repeaters, with most of the top's wire on M2
+to M4, and misses by 53 ps at SS. Keeping the long scan and fill nets on M6 and M7, or moving the far lanes' scan
+pins' ports, is open.
 
 The first placement of both levels (R002, runs/R002-first-placement.rst) was timed at SS with the scan flops and
 clock gates in place, 5% OCV and 35 ps of setup uncertainty, on estimated parasitics before the clock tree. Both

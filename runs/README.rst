@@ -328,3 +328,13 @@ area is standard-cell area in um2.
      - 
      - 0 markers, LVS clean; IR 0.40% / 0.41%; slew 341 ps on one net
      - 24,898 cells, 54% with memories
+   * - R021
+     - effde10
+     - obelisk_pfu
+     - port drivers at their ports, two repair rounds at global route, over R018's final lane views; detailed route started
+     - -53.1
+     - -174.9
+     - -1.6 (FF)
+     - 27 first route, 0 after round 1, 13 after round 2
+     - 
+     - 38,639 cells
