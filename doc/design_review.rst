@@ -243,7 +243,9 @@ found sound. The findings below are open until the run named in "covered by" sho
        the global route's second route, which the repair on the first route's parasitics did not see. Open as well:
        nets from a port buffer to a far port or pin, which ``repair_design`` leaves (``scan_out[34]`` 796.0 ps at the
        tree stage). The strip's margin at x = 284.9 um is now 33% (1,503 nets, 2,257 tracks at the router's new
-       shares) (runs/R016)
+       shares) (runs/R016). Port drivers now move to their ports before the global route (125 moved), and no port
+       net is among the worst slews; 55 pins stand over 320 ps after the third global route, lane pins among them
+       (``u_lane3/fill_data[310]`` 451 ps), since each full route after a repair undoes part of it (runs/R021)
    * - F4
      - The lanes' registers come 15.8 / 28.5 / 34.8 ps after the top's mean at SS / TT / FF (TT and FF scaled from
        the lane view), and hold buffers rose from 11 to 1,927. The lane latency target (272.8 ps) is fixed from
@@ -259,7 +261,7 @@ found sound. The findings below are open until the run named in "covered by" sho
      - moderate
      - A tighter slew target for the tree, judged on routed parasitics
      - a routed top
-     - open
+     - open: 47.9 ps at TT at the tree stage on R021's placement (placement parasitics); no routed top yet
    * - F6
      - ``aclk`` is matched at SS only and ends 14.1 ps late at the crossing registers; R008's miss was hold at FF.
      - moderate
