@@ -127,24 +127,35 @@ if {$step eq "global"} {
   # TIMING REPAIR
   # Repair in a fresh session, without the router's incremental mode, then route every net again. With the top's
   # overflow, the incremental update after legalization crashed (grt::GlobalRouter::addDirtyNet), and repair on the
-  # global route's parasitics stayed in its first iteration for over 35 minutes (runs/R008). The first route after
-  # repair lost part of it (setup -35.0 ps on the first route's parasitics, -57.7 ps after the second route, runs/R017),
-  # so the repair runs again on each new route's parasitics, grt_repair_rounds times in all.
-  for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
-    if {$round > 1} {
-      estimate_parasitics -global_routing
-      report_timing_summary 5_1_grt_round$round
-    }
-    estimate_parasitics -$grt_repair_parasitics
+  # global route's parasitics stayed in its first iteration for over 35 minutes (runs/R008).
+  estimate_parasitics -$grt_repair_parasitics
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  check_placement -verbose
+  puts "route: repair round 1 [expr {[clock seconds] - $start}] s"
+
+  # GLOBAL ROUTE
+  route_globally $out/reports/5_1_grt.repair_congestion.rpt -verbose
+
+  # LATER ROUNDS
+  # The full route after the repair undoes part of it: on the top, -54.9 ps at SS after a repair to +10.0 ps, and a
+  # second repair with a third full route again ended at -53.1 ps (runs/R021). A later round repairs on the new
+  # route's parasitics in the router's incremental mode, so that only the nets that it touched are routed again: on
+  # R021's third route (13 overflows) the incremental update did not crash, took 104 s and kept the repair's timing.
+  for {set round 2} {$round <= $grt_repair_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    report_timing_summary 5_1_grt_round$round
+    global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     detailed_placement
     check_placement -verbose
+    global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.repair_congestion.rpt \
+      {*}$grt_extra_args
     puts "route: repair round $round [expr {[clock seconds] - $start}] s"
-
-    # GLOBAL ROUTE
-    route_globally $out/reports/5_1_grt.repair_congestion.rpt -verbose
   }
   global_connect
 

@@ -45,7 +45,8 @@ set grt_drop_ndr 1
 set grt_repair_parasitics global_routing
 set grt_repair separate
 # The route after repair lost part of it: setup -35.0 ps on the first route's parasitics, -57.7 ps on the second
-# route's (runs/R017). A second round repairs on the second route's parasitics and routes once more.
+# route's (runs/R017). A second round repairs on the second route's parasitics and routes again only what it touched
+# (flow/route.tcl, runs/R021).
 set grt_repair_rounds 2
 # A cell that drives an output port alone moves next to the port when it lies farther than this (um), so that its
 # long wire becomes an internal net that repair buffers (runs/R017: scan_out[34] at 745 ps of slew).
