@@ -78,11 +78,45 @@ The global route with its guides and the three gcells still over capacity (``mak
 
 .. image:: img/R021_obelisk_pfu_grt.png
 
+Repair in the router's incremental mode
+---------------------------------------
+
+A scratch session on six threads (``/var/cache`` script, not part of the flow) loaded this third route
+(``5_1_grt.odb``), opened the router's incremental mode, repaired as the flow does (slew, setup, hold),
+legalized and closed the incremental mode, then timed on the updated routes::
+
+    incr: start setup -53.1 hold_fast -1.6 tns -174.9
+    [INFO RSZ-0038] Inserted 174 buffers in 142 nets.
+    [INFO RSZ-0094] Found 14 endpoints with setup violations.
+        final | ... |  -57.633 | ... |  -66.7 |  2 | u_lane7/scan_in[3]
+    [INFO RSZ-0032] Inserted 12 hold buffers.
+    incr: repaired setup -57.6 hold_fast 10.0 tns -66.7
+    incr: 104 s
+    incr: rerouted setup -57.6 hold_fast 10.0 tns -66.7
+
+The incremental update did not crash here (it did on R008's 13,000 overflows), took 104 s, and the timing after it
+equals the repair's own: nothing was lost. Two pins remain over the slew limit (``wire35031/A`` 390 ps,
+``place30252/A`` 332 ps). Setup is left with two endpoints, ``u_lane7/scan_in[0]`` and ``[3]``, the scan
+feedthrough to the far lane, which repair cannot buffer to its budget. The flow's later repair rounds now use the
+incremental mode (``flow/route.tcl``); no flow run has used it yet.
+
 Detailed route
 --------------
 
-Started on seven threads at 04:01 on the third route (13 overflows left, setup -53.1 ps): a first detailed route on
-the new floorplan, to give the router's markers, its time and the routed clock for the next pass. It had reached 40%
-of its first pass (10,054 markers) after 17 minutes, at about 16 GB.
+``make route-top ROUTE_THREADS=7`` ran from 04:01 on the third route (13 overflows left, setup -53.1 ps), as a first
+detailed route on the new floorplan. The first pass took 62 minutes and left 23,751 markers (peak 19.9 GB)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    286      0    269      0     68      0     24      0
+    EOL                  0   1122      0    306      0    313      0     18      0      3      0      0
+    Metal Spacing      159    536      0   1524      0   1062      0     45      0     11      0     31
+    Recheck              9   2249      0   1732      0    892      0    271      0     66      0      8
+    Short                0   1890     94    540     38   1506     34    248     22    217      7      4
+    eolKeepOut           0   5511      0   1053      0   1464      0     93      0     26      0      0
+
+The second pass had 16,298 markers open at 40% after 31 minutes; at that pace the five passes would not have ended
+within the session, and the run was stopped to free its threads for the experiment above. No routed database was
+written. Most markers lie on M2 (end-of-line keep-out 5,511, shorts 1,890) and on M3 and M4 (spacing, shorts), where
+most of the top's wire runs.
 
 Not run: the repair stage, final stage and sign-off of this top.
