@@ -331,7 +331,7 @@ area is standard-cell area in um2.
    * - R021
      - effde10
      - obelisk_pfu
-     - port drivers at their ports, two repair rounds at global route, over R018's final lane views; detailed route started
+     - port drivers at their ports, two repair rounds at global route, over R018's final lane views; first detailed-route pass 23,751 markers (stopped in the second)
      - -53.1
      - -174.9
      - -1.6 (FF)
