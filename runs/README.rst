@@ -328,6 +328,16 @@ area is standard-cell area in um2.
      - 
      - 0 markers, LVS clean; IR 0.40% / 0.41%; slew 341 ps on one net
      - 24,898 cells, 54% with memories
+   * - R020
+     - 1c26c0c
+     - pfu_lane
+     - repair stage with the slew driver upsized, whole sign-off run: SIGNOFF PASS
+     - +36.3
+     - 0
+     - +9.8
+     - 
+     - 0 markers, LVS and DRC clean; IR 0.40% / 0.41%
+     - 24,898 cells, 54% with memories
    * - R021
      - effde10
      - obelisk_pfu
