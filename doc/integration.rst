@@ -131,5 +131,5 @@ Hand-off views
 The hand-off for each level (``pfu_lane`` and ``obelisk_pfu``) is GDS, LEF, Liberty at the slow, typical and fast
 corners, the netlist, SPEF at each corner and the SDC of each mode, built by ``make handoff`` after the kit-update
 ECO (doc/eco.rst). The state of sign-off for each level is given in the README and in signoff/pending. At this
-commit neither level is signed off: the lane's last whole sign-off run (R018) leaves only its VSS drop open, and the
-top's routed pass (R008) predates its new floorplan and clock trunk, so no hand-off view is final yet.
+commit the lane is signed off (R020, SIGNOFF PASS) and the top is not: its only routed pass (R008) predates its
+new floorplan and clock trunk. No hand-off view is final yet, since the hand-off follows the kit-update ECO.

@@ -16,33 +16,34 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Figures come from the run or commit named beside them (records in [runs/](runs/README.rst)). The lane's figures
-come from its database of commit 12e5545 and that database's sign-off run (R018); the rest stands as of commit
-0bec604: the top's first routed pass and whole sign-off run (R008), and the top's new floorplan, tree and global
-route over R007's lane views (R016) and over R015's (R017), judged before detailed routing. The design is **not
-signed off**. The lane's sign-off run (R018) passes 25 checks, among them setup with +36.9 ps at SS, hold, routing
-(no marker), electrical, LVS, DRC, clocks and equivalence, and leaves one item open: VSS drop (0.528% against 0.5%).
-The top is routed only once (R008), over 12,943 global-route overflows, and fails routing, DRC, LVS, timing and IR
-drop there. Its new floorplan, grid and clock trunk reach a global route with 13 to 28 overflows after repair and
-setup at -57.7 to -81.2 ps (R016, R017); it has not been routed in detail.
+come from its database built by the flow of commit 1c26c0c and that database's sign-off run (R020); the rest stands
+as of commit 2c6bd6d: the top's first routed pass and whole sign-off run (R008), and the top's new floorplan, tree
+and global route (R016, R017, R021 and R022), judged before detailed routing. **The lane is signed off**: its whole
+sign-off run (R020) gives SIGNOFF PASS with 28 checks, setup +36.3 ps at SS, hold +9.8 ps, VSS drop 0.41%, no
+router marker and clean DRC and LVS. **The top is not signed off.** It is routed only once in full (R008, over
+12,943 global-route overflows), and fails routing, DRC, LVS, timing and IR drop there. On its new floorplan, with
+port drivers at their ports and a second repair round in the router's incremental mode, the global route meets
+timing (setup +7.9 ps at SS, hold +9.8 ps at FF) with one gcell one track over capacity (R022); a first detailed
+route of the third route of R021 left 23,751 markers after its first pass and was stopped.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.9 ps at SS (sign-off, R018); top -425.9 ps at SS (sign-off, first routed pass, no repair after global route, R008), -81.2 ps at global route on the new floorplan (R016); flat across both levels -563.9 ps (R007 and R008) | R018, R008, R016 |
-| setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.9 ps (R018); top not met | R018, R016 |
-| hold at SS and FF | met | lane +9.8 ps (sign-off, R018; +21.7 ps at SS on the flow's extraction); top -154.2 ps at FF (sign-off, R008), -28.2 ps at FF at global route on the new floorplan (R016) | R018, R008, R016 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.3 ps at SS (sign-off, R020); top -425.9 ps at SS (sign-off, first routed pass, no repair after global route, R008), +7.9 ps at global route on the new floorplan (R022) | R020, R008, R022 |
+| setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.3 ps (R020); top not met | R020, R022 |
+| hold at SS and FF | met | lane +9.8 ps (sign-off, R020; +21.8 ps at SS on the flow's extraction); top -154.2 ps at FF (sign-off, R008), +9.8 ps at FF at global route on the new floorplan (R022) | R020, R008, R022 |
 | sustained throughput | at least 7.0 elements a cycle | 7.909 | bench `+test=workload`, commit 9e94643 |
 | resident throughput | 8 elements a cycle | 8.000 | bench `+test=resident`, commit 9e94643 |
 | fill to element | at most 7 cycles | 6 | bench `+test=latency`, commit 9e94643 |
-| lane size | about 22,000 cells, 9 SRAMs | 20,449 cells at synthesis (`WINDOW_DEPTH` 48), 24,898 routed | R001, R015 |
-| top's own logic | about 17,000 cells | 22,564 cells at synthesis, 38,799 after its tree, slew repair and global route on the new floorplan | R001, R016 |
-| partition utilization | 54% (routed) | 54% routed (lane, 7,417 um2 with memories) | R015 |
-| outlines | lane 127.008 x 112.32 um, die 570.24 x 285.12 um (2:1) | unchanged (sign-off goals pass on the lane, R015); strip 50.76 um on the new floorplan (36.72 um in R008) | R015, R016 |
+| lane size | about 22,000 cells, 9 SRAMs | 20,449 cells at synthesis (`WINDOW_DEPTH` 48), 24,898 routed | R001, R020 |
+| top's own logic | about 17,000 cells | 22,564 cells at synthesis, 38,638 after its tree, slew repair and global route on the new floorplan | R001, R022 |
+| partition utilization | 54% (routed) | 54% routed (lane, 7,417 um2 with memories) | R020 |
+| outlines | lane 127.008 x 112.32 um, die 570.24 x 285.12 um (2:1) | unchanged (sign-off goals pass on the lane, R020); strip 50.76 um on the new floorplan (36.72 um in R008) | R020, R016 |
 | channels | at most 12 um | 11.664 um between columns, 8.64 um between rows on the new floorplan (10.8 um in R008) | R013, R016 |
 | top clock | port registers within 5% of the period (58.8 ps) of their mean, 60 ps slew at TT | R008 at sign-off: 199.3 ps, 178.8 ps; new floorplan at the tree stage: 35.7 / 29.5 / 26.4 ps at SS / TT / FF, 53.3 ps at TT, placement parasitics | R008, R016 |
 | coverage | 90% of lines and branches | top 99.65% and 99.58%, lane 100% and 100% | `signoff --only coverage`, commit 9ab0b29 |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 20, lane 30 and 19 | `signoff --only mutants`, commit 3c852d3; lane also R007 |
 | SLVT share | at most 35% of cells | lane 0.2% (routed, R015), top 0.8% (routed, R008) | R015, R008 |
-| static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane VDD within, VSS 0.528% (3.70 mV at a clock root beside the pending-queue memory, sign-off, R015 and R018); top 9.68% VDD and 38.5% VSS at sign-off on its first routed pass (with VDD-to-VSS shorts), 1.61% and 1.64% on the new grid in analyze_power_grid on the placed top | R015, R008, R016 |
+| static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane VDD 0.40%, VSS 0.41% (sign-off, R020; 0.528% at a clock root on a row stub in R015 and R018, moved to a strap in R019); top 9.68% VDD and 38.5% VSS at sign-off on its first routed pass (with VDD-to-VSS shorts), 1.61% and 1.64% on the new grid in analyze_power_grid on the placed top | R020, R008, R016 |
 | kit update ECO | at most 10% of cells changed | lane 9.24% before its route (R007's database), top's replacement plan 9.90%; no ECO database routed | R014 |
 
 ## What is closed and what is open
@@ -59,32 +60,36 @@ sign-off goals of both levels: the lane 127.008 x 112.32 um, the die 570.24 x 28
 
 Lane: the third pass (runs/R009) stacks the banks 48 nm apart, which removes the six M4 markers at the banks, and
 repairs to 40 ps at the tree and the global route; it routes to 6 markers with +19.4 ps of setup at SS. The repair
-stage on the routed database (`5_3_fix`) swaps threshold voltages for setup, gives a net over the slew limit an SLVT
-driver of the same footprint, moves a cell one site off an M1 marker between abutting cells, buffers hold with the
-other cells locked and routes again what it touched. When its route stops on a pin without an access point
-(DRT-1231, twice on scan-enable pins of untouched flops, R015), the stage starts again from the routed database with
-that pin's net unwired, and the pins found so far are listed in `flow/pfu_lane/fix_unwire.txt`. On R009's route it
-ends with no marker (R018, 5,461 s on eight threads), and the lane's whole sign-off run passes 25 checks: setup
-+36.9 ps at SS (above the 25 ps margin), hold +9.8 ps, routing, electrical, LVS, DRC, clocks, equivalence, the bench,
-coverage and mutants. The one open item is VSS drop, 0.528% against 0.5% at a clock root beside the pending-queue
-memory, which needs a change of the lane's grid or placement, so the lane is not signed off.
+stage on the routed database (`5_3_fix`) swaps threshold voltages for setup, gives a driver over the slew limit the
+next larger drive of its function in SLVT, moves a cell one site off an M1 marker between abutting cells, moves the
+memories' clock root off a row stub to the row's last M5 strap, buffers hold with the other cells locked and routes
+again what it touched. When its route stops on a pin without an access point (DRT-1231), the stage starts again
+from the routed database with that pin's net unwired (`flow/fix_loop.sh`), and the pins found so far are listed in
+`flow/pfu_lane/fix_unwire.txt`. On R009's route it ends with no marker (R020, 6,201 s on eight threads), and the
+lane's whole sign-off run gives SIGNOFF PASS (R020). The lane's stamps of its global and detailed route were written
+again by hand after the top-only changes of `flow/route.tcl` (commits effde10, 2c6bd6d), as recorded in R020.
 
 Top: the flow faults behind four of R008's sign-off misses are fixed in the flow but not yet in a routed top (the
 scan restitch renames a port's old net, R010; repair after the global route runs in a session of its own, R011;
-every top stage reads the lane's final views). On the new floorplan (R016, over R007's lane views) the top has a
-320 ps slew limit at the lane pins, a pin band without rows or M5 straps below every lane, a placed clock trunk with
-16 taps whose port registers lie within 35.7 ps of their mean at SS, and a global route with zero overflow before
-repair and 28 after it. Setup at global route is -81.2 ps at SS and hold -28.2 ps at FF, since the route after the
-repair undoes part of it. Over the lane's final views of R015 the same flow (R017) ends its global route with 13
-overflows, -57.7 ps of setup and -1.8 ps of hold, but its tree leaves eight clock pins at 74.5 ps of slew at TT. The independent review of the floorplan and trunk (doc/design_review.rst, F1 to F9) has
-F1, F4, F6, F8 and F9 answered at the tree stage, F3 partly (22 lane pins and some port nets over the slew limit after
-the global route), F2 (overflow after repair) open, and F5 and F7 (routed slew, routed IR drop) waiting for a routed
-top.
+every top stage reads the lane's final views). On the new floorplan (R016) the top has a 320 ps slew limit at the
+lane pins, a pin band without rows or M5 straps below every lane, and a placed clock trunk with 16 taps. Its port
+drivers now move next to their ports before the global route, and it repairs twice after it: once on the first
+route's parasitics with a full route after, then again on that route in the router's incremental mode, since a full
+route after each repair lost 53 to 55 ps of setup (R021). So built over R018's final lane views, the tree holds the
+port registers within 34.0 / 23.8 / 18.5 ps of their mean at SS / TT / FF and clock-pin slew to 47.9 ps at TT, and
+the global route ends with setup +7.9 ps at SS, hold +9.8 ps at FF, one gcell one track over capacity and six pins
+over the slew limit (R022). It has not been routed in detail from that route; the first pass of a detailed route of
+R021's route took 62 minutes on seven threads and left 23,751 markers. The independent review of the floorplan and
+trunk (doc/design_review.rst, F1 to F9) has F1, F4, F6, F8 and F9 answered at the tree stage, F3 partly, F2
+(overflow after repair) open, and F5 and F7 (routed slew, routed IR drop) waiting for a routed top.
 
-Open: the lane's VSS drop; the top's detailed route, its timing and a routed sign-off run; the kit-update
+Open: the top's detailed route, its repair stage and a routed sign-off run, over the lane's final views of R020;
+the scan feedthrough to the far lanes, whose wire took 592 ps against a 400 ps budget on one route (R021); the
+project's own checks (flat timing, scan shift, four-state reset, targets) on both routed levels; the kit-update
 ECO's routed databases on both levels, whose detailed route over a routed database takes as long as a full route
-(R014); the hand-off views, which `make handoff` builds only after the ECO. Three mutants survive the bench, for
-reasons given in doc/plan.rst. Every open item stands in [signoff/pending](signoff/pending) with its reason.
+(R014), now to start from the lane's signed-off database of R020; the hand-off views, which `make handoff` builds only
+after the ECO. Three mutants survive the bench, for reasons given in doc/plan.rst. Every open item stands in
+[signoff/pending](signoff/pending) with its reason.
 
 ## Using the repository
 
