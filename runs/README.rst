@@ -348,3 +348,13 @@ area is standard-cell area in um2.
      - 27 first route, 0 after round 1, 13 after round 2
      - 
      - 38,639 cells
+   * - R022
+     - 738de66
+     - obelisk_pfu
+     - as R021 with the second repair round in the router's incremental mode; global route
+     - +7.9
+     - 0
+     - +9.8 (FF)
+     - 27 first route, 0 after round 1, one gcell by one track after round 2
+     - 
+     - 38,638 cells
