@@ -67,7 +67,7 @@ y = 34.8 um in the strip, capacity 23, usage 24). Six pins stand over the 320 ps
      - 55
      - 6
 
-This global route meets the rule for starting a detailed route (no overflow but one track, timing met); the detailed
+This global route is within the rule for starting a detailed route (one track of overflow, timing met); the detailed
 route was not started in this session, since the five passes take several hours (R021's first pass alone 62
 minutes). The figures rest on R018's final lane views; the lane's signed-off views of R020 differ inside the lane
 only, and a top for sign-off is rebuilt over them by make.
