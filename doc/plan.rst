@@ -435,16 +435,16 @@ R019), and moves the memories' clock root, where it ends up on a row stub past t
 strap (R019: VSS drop 0.528% to 0.41%).
 
 The top repairs after the global route in a session of its own, on the route's parasitics, and routes every net
-again; a second round repairs on that route and routes once more (R021). Each full route undid part of the repair
-before it (-54.9 and -53.1 ps at SS after repairs to +10.0 and +10.3 ps), so this loop does not converge, and the
-next form routes only the nets that the repair touched. Output ports' own drivers move next to their ports before
+again; a second round then repairs on that route in the router's incremental mode, which routes again only the nets
+that it touched (R022: setup +7.9 ps at SS, hold +9.8 ps at FF at global route). A full route after each round had
+undone part of the repair before it (R021: -54.9 and -53.1 ps at SS after repairs to +10.0 and +10.3 ps). Output ports' own drivers move next to their ports before
 the route, so that repair buffers the long internal net instead of leaving the port's net unbuffered (R017:
 ``scan_out[34]`` at 745 ps).
 
 The scan ports' budget assumed about 400 ps of wire from a port to the farthest lane. On R021's route the path from
 ``scan_in[28]`` to ``u_lane7/scan_in[0]`` takes 592 ps through eight repeaters, with most of the top's wire on M2
-to M4, and misses by 53 ps at SS. Keeping the long scan and fill nets on M6 and M7, or moving the far lanes' scan
-pins' ports, is open.
+to M4, and misses by 53 ps at SS; the incremental repair round met it on its own route (R022), with no margin to
+spare for the detailed route. Keeping the long scan and fill nets on M6 and M7 is open.
 
 The first placement of both levels (R002, runs/R002-first-placement.rst) was timed at SS with the scan flops and
 clock gates in place, 5% OCV and 35 ps of setup uncertainty, on estimated parasitics before the clock tree. Both
