@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/backend.tcl
 source eco/common.tcl
+source flow/route_stop.tcl
 
 # DETAILED ROUTE OF THE OPENED NETS
 # Only the nets that lost their wires carry guides, so the flow's route stage, which wants a guide on every net,
@@ -40,22 +41,8 @@ if {[llength $unwire]} {
   global_route -end_incremental {*}$grt_extra_args
 }
 
-if {[catch {detailed_route -output_drc $out/reports/eco_route.drc.rpt -output_maze $out/logs/eco_route.maze.log \
-  -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -verbose 1} message]} {
-  set stream [open $::env(FIX_LOG)]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  if {![llength $pins]} {
-    error "eco route: detailed route failed: $message"
-  }
-  set stream [open $unwire_file a]
-  foreach {match pin} $pins {
-    puts "eco route: $pin has no access point; the route starts again with its net unwired"
-    puts $stream $pin
-  }
-  close $stream
-  exit 3
-}
+route_or_stop $unwire_file "eco route" -output_drc $out/reports/eco_route.drc.rpt \
+  -output_maze $out/logs/eco_route.maze.log -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -verbose 1
 
 set antennas [check_antennas -report_file $out/reports/eco_route.antenna.txt]
 set stream [open $out/reports/eco_route.drc.rpt]

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/backend.tcl
+source flow/route_stop.tcl
 
 set ::clock_tree_built 1
 load_stage $out/5_2_route.odb
@@ -401,22 +402,8 @@ proc destroy_wires {nets} {
 destroy_wires $reroute
 puts "fix: [llength $reroute] nets routed again"
 global_route -end_incremental
-if {[catch {detailed_route -output_drc $out/reports/5_3_fix.drc.rpt -droute_end_iter $fix_route_end_iteration \
-  -verbose 1} message]} {
-  set stream [open $::env(FIX_LOG)]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  if {![llength $pins]} {
-    error "fix: detailed route failed: $message"
-  }
-  set stream [open $unwire_file a]
-  foreach {match pin} $pins {
-    puts "fix: $pin has no access point; the stage starts again with its net unwired"
-    puts $stream $pin
-  }
-  close $stream
-  exit 3
-}
+route_or_stop $unwire_file fix -output_drc $out/reports/5_3_fix.drc.rpt -droute_end_iter $fix_route_end_iteration \
+  -verbose 1
 global_connect
 
 set antennas [check_antennas -report_file $out/reports/5_3_fix.antenna.txt]

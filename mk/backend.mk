@@ -54,7 +54,7 @@ build/$(1)/5_2_route.spef: build/$(1)/5_2_route.odb flow/extract.tcl
 	STAGE=5_2_route $$($(1)_BACKEND) flow/extract.tcl > build/$(1)/logs/5_2_route.extract.log 2>&1 \
 	  || (tail -30 build/$(1)/logs/5_2_route.extract.log; exit 1)
 
-build/$(1)/5_3_fix.stamp: FORCE build/$(1)/5_2_route.odb build/$(1)/5_2_route.spef flow/fix.tcl flow/fix_loop.sh \
+build/$(1)/5_3_fix.stamp: FORCE build/$(1)/5_2_route.odb build/$(1)/5_2_route.spef flow/fix.tcl flow/fix_loop.sh flow/route_stop.tcl \
   $$$$(wildcard flow/$(1)/fix_unwire.txt) $$$$($(1)_BACKEND_INPUTS) $$$$($(1)_BLOCK_VIEWS)
 	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^)
 

@@ -69,7 +69,7 @@ $$($(1)_ECO_DIR)/eco_placed.odb: $$($(1)_ECO_DIR)/plan.tcl eco/eco.tcl eco/commo
 
 # The route stops on a pin without access point with status 3, and flow/fix_loop.sh starts it again with that pin's
 # net unwired, as in the repair stage.
-$$($(1)_ECO_DIR)/eco_routed.odb: $$($(1)_ECO_DIR)/eco_placed.odb eco/route.tcl flow/fix_loop.sh
+$$($(1)_ECO_DIR)/eco_routed.odb: $$($(1)_ECO_DIR)/eco_placed.odb eco/route.tcl flow/fix_loop.sh flow/route_stop.tcl
 	flow/fix_loop.sh $$($(1)_ECO_DIR)/logs/route.log $$($(1)_ECO_DIR)/eco_route.unwire env \
 	  UNWIRE_FILE=$$(abspath $$($(1)_ECO_DIR))/eco_route.unwire $$($(1)_ECO_OPENROAD) eco/route.tcl
 

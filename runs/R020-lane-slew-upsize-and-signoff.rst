@@ -31,7 +31,9 @@ stage reads +37.7 ps of setup at SS and +21.8 / +9.8 ps of hold at SS / FF.
 
 The lane's stamps of its global and detailed route were written again by hand after commits effde10 and 2c6bd6d,
 which change only the top's repair step of ``flow/route.tcl``: the lane repairs in its global-route session
-(``grt_repair`` 1) and sets no ``max_port_driver_distance``, so its commands are unchanged.
+(``grt_repair`` 1) and sets no ``max_port_driver_distance``, so its commands are unchanged. The stamp of the repair
+stage was written again by hand after the commit that moves the stage's stop on a pin without access point into
+``flow/route_stop.tcl``, shared with the ECO's route: the same commands, the same messages.
 
 Sign-off
 --------

@@ -1,0 +1,24 @@
+# DETAILED ROUTE THAT STOPS ON A PIN WITHOUT ACCESS
+# A detailed route on a routed database can stop on a pin of a cell that it did not touch (DRT-1231, no access
+# point), and a route run on in the same session keeps the stopped route's wiring (R009: 1,164 markers carried into
+# the next attempt). So the session stops with status 3 instead and appends the pins to UNWIRE_FILE; flow/fix_loop.sh
+# starts it again, and the next session unwires those pins' nets up front. FIX_LOG names the session's own log, where
+# the router writes the pins. Used by the repair stage (flow/fix.tcl) and the ECO's route (eco/route.tcl).
+proc route_or_stop {unwire_file label args} {
+  if {![catch {detailed_route {*}$args} message]} {
+    return
+  }
+  set stream [open $::env(FIX_LOG)]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  if {![llength $pins]} {
+    error "$label: detailed route failed: $message"
+  }
+  set stream [open $unwire_file a]
+  foreach {match pin} $pins {
+    puts "$label: $pin has no access point; the stage starts again with its net unwired"
+    puts $stream $pin
+  }
+  close $stream
+  exit 3
+}
