@@ -358,3 +358,13 @@ area is standard-cell area in um2.
      - 27 first route, 0 after round 1, one gcell by one track after round 2
      - 
      - 38,638 cells
+   * - R023
+     - 63eb2d4
+     - pfu_lane
+     - every stage from synthesis on an empty build folder, whole sign-off run: SIGNOFF PASS, the same layout as R020
+     - +36.3
+     - 0
+     - +9.8
+     - 
+     - 0 markers, LVS and DRC clean; IR 0.40% / 0.41%
+     - 24,898 cells, 54% with memories

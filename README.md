@@ -16,7 +16,9 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Figures come from the run or commit named beside them (records in [runs/](runs/README.rst)). The lane's figures
-come from its database built by the flow of commit 1c26c0c and that database's sign-off run (R020); the rest stands
+come from its database built by the flow of commit 1c26c0c and that database's sign-off run (R020), and a build of
+every lane stage from synthesis on an empty build folder at commit 63eb2d4 gives the same layout and the same
+sign-off figures (R023); the rest stands
 as of commit 2c6bd6d: the top's first routed pass and whole sign-off run (R008), and the top's new floorplan, tree
 and global route (R016, R017, R021 and R022), judged before detailed routing. **The lane is signed off**: its whole
 sign-off run (R020) gives SIGNOFF PASS with 28 checks, setup +36.3 ps at SS, hold +9.8 ps, VSS drop 0.41%, no
@@ -66,7 +68,9 @@ memories' clock root off a row stub to the row's last M5 strap, buffers hold wit
 again what it touched. When its route stops on a pin without an access point (DRT-1231), the stage starts again
 from the routed database with that pin's net unwired (`flow/fix_loop.sh`), and the pins found so far are listed in
 `flow/pfu_lane/fix_unwire.txt`. On R009's route it ends with no marker (R020, 6,201 s on eight threads), and the
-lane's whole sign-off run gives SIGNOFF PASS (R020). The lane's stamps of its global and detailed route were written
+lane's whole sign-off run gives SIGNOFF PASS (R020). Built from synthesis on an empty build folder at commit
+63eb2d4, every stage repeats R020's figures and its layout picture byte for byte, and sign-off passes again (R023,
+93 minutes to the final stage). The lane's stamps of its global and detailed route were written
 again by hand after the top-only changes of `flow/route.tcl` (commits effde10, 2c6bd6d), as recorded in R020.
 
 Top: the flow faults behind four of R008's sign-off misses are fixed in the flow but not yet in a routed top (the
