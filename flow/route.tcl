@@ -144,6 +144,7 @@ if {$step eq "global"} {
   # second repair with a third full route again ended at -53.1 ps (runs/R021). A later round repairs on the new
   # route's parasitics in the router's incremental mode, so that only the nets that it touched are routed again: on
   # R021's third route (13 overflows) the incremental update did not crash, took 104 s and kept the repair's timing.
+  set congestion_report $out/reports/5_1_grt.repair_congestion.rpt
   for {set round 2} {$round <= $grt_repair_rounds} {incr round} {
     estimate_parasitics -global_routing
     report_timing_summary 5_1_grt_round$round
@@ -153,9 +154,16 @@ if {$step eq "global"} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.repair_congestion.rpt \
-      {*}$grt_extra_args
-    puts "route: repair round $round [expr {[clock seconds] - $start}] s"
+    # The router writes the report only where a gcell is over capacity.
+    file delete $congestion_report
+    global_route -end_incremental -congestion_report_file $congestion_report {*}$grt_extra_args
+    set over 0
+    if {[file exists $congestion_report]} {
+      set stream [open $congestion_report]
+      set over [regexp -all -line {^\s*violation type:} [read $stream]]
+      close $stream
+    }
+    puts "route: repair round $round [expr {[clock seconds] - $start}] s, $over gcell layers over capacity"
   }
   global_connect
 

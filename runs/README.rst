@@ -368,3 +368,13 @@ area is standard-cell area in um2.
      - 
      - 0 markers, LVS and DRC clean; IR 0.40% / 0.41%
      - 24,898 cells, 54% with memories
+   * - R024
+     - 32c068f+
+     - obelisk_pfu
+     - global route over the lane's global-route views (not the final ones); 50 overflow iterations for the second round's incremental update, then 5 again: the same figures
+     - -11.6
+     - -11.6
+     - +0.1 (FF)
+     - 23 first route, 30 after round 1, five gcells by one track after round 2, four in the row y = 34.77 um
+     - 
+     - 39,829 cells
