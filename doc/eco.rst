@@ -50,12 +50,19 @@ is given by one variable, ``ECO_LANE_START`` and ``ECO_TOP_START`` (a folder hol
        one helper serve nearby gates that need the same function of the same nets, or an existing gate serve as the
        helper
    * - ``eco/eco.tcl``
-     - makes the replacements, legalizes with every frozen cell locked, repairs slew, load and hold on the frozen
-       wiring's updated extraction, with the hold buffers held to half of what is left of the change budget, and
-       takes the wires off every net of a changed cell
+     - routes every net globally with the level's settings (a session started from a saved database holds no global
+       routes, and an incremental update there would route the opened nets over an empty grid), makes the
+       replacements, legalizes with every frozen cell locked, repairs slew, load and hold on the frozen wiring's
+       updated extraction, with the hold buffers held to half of what is left of the change budget, and takes the
+       wires off every net of a changed cell and off every net whose wire or via on M1 or M2 lies over a changed cell
+       or within two sites of it (``eco/crossing.py``, in a session of its own, since the Tcl API has no wire shape
+       iterator); it fails if an opened net has no guides
    * - ``eco/route.tcl``
-     - the detailed route with the level's settings, on the database in which only the opened nets keep their
-       global-route guides. Wired nets are not held, so the router may move a neighbour's wire to clear a marker
+     - the detailed route with the level's settings, up to the repair stage's last iteration (8), on the database in
+       which only the opened nets keep their global-route guides. A net that keeps its frozen wires has no guides and
+       cannot be moved by the router, which is why a new cell's pins under such a wire once held 514 markers (R025).
+       A marker left on a frozen net's wire stops the route with status 3, and ``flow/fix_loop.sh`` starts it again
+       from ``eco_placed.odb`` (which keeps every guide) with those nets opened too
    * - ``eco/polish.tcl``, ``eco/swap.tcl``
      - repair setup on the route's extraction by threshold-voltage swaps only, which keep each cell's layout and
        wiring. The swaps are found in one session and made on the routed database in another without the global
@@ -81,9 +88,10 @@ Results
 =======
 
 Changed instances are counted against the frozen database's standard cells, taps and fillers aside. The lane's ECO
-has run up to its detailed route: the route of the opened nets on two threads took as long and as much memory as a
-route of the whole lane and was stopped (runs/R014-eco-trial.rst), so its counts are those of the placed and
-repaired database, before the setup swaps.
+first ran up to its detailed route on R007's database, where the route of the opened nets on two threads took as
+long and as much memory as a route of the whole lane and was stopped (runs/R014-eco-trial.rst). On R023's final
+database it ran to the end, but its route stalled at 514 markers, so that database is not clean
+(runs/R025-lane-eco-route-opened-nets.rst, whose fix has not yet routed to the end).
 
 .. list-table:: Changed instances
    :header-rows: 1
@@ -101,12 +109,12 @@ repaired database, before the setup swaps.
      - 1,117
      - 25
      - 2,308 of 24,968, 9.24% (R014)
-   * - ``pfu_lane``, final
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+   * - ``pfu_lane``, on R023's database, route not clean
+     - 1,137
+     - 0
+     - 1,197
+     - 18
+     - 2,352 of 24,898, 9.45% (R025)
    * - ``obelisk_pfu``
      - not yet run
      - not yet run
@@ -143,7 +151,19 @@ the old kit. Under the updated kit they come from the flow's extraction with the
      - +26.8
      - +7.6
      - R014, flow extraction
-   * - ``pfu_lane``, after the ECO
+   * - ``pfu_lane``, frozen (R020, R023), old kit
+     - +37.7
+     - +226.3
+     - +16.6
+     - +9.8
+     - R023, repair stage's flow extraction (sign-off: +36.3 at SS, +9.8 hold at FF)
+   * - ``pfu_lane``, ECO on R023's database, route not clean
+     - +41.4
+     - not read
+     - not read
+     - +7.6
+     - R025, flow extraction with the updated rules
+   * - ``pfu_lane``, after the ECO, route clean
      - not yet run
      - not yet run
      - not yet run

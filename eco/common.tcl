@@ -70,10 +70,9 @@ proc instance_places {} {
 # WIRES TO ROUTE AGAIN
 # The wires of every net on an added, moved or differently laid out cell are taken off, for the detailed router to
 # route again. A swap between threshold voltages keeps the cell's layout, so its nets keep their wires.
-proc release_nets {masters places} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach inst [$block getInsts] {
+proc changed_cells {masters places} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[is_filler $inst]} continue
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -82,6 +81,15 @@ proc release_nets {masters places} {
       set same_layout [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $before {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]}]
       if {$same_layout && [dict get $places $name] eq [$inst getLocation]} continue
     }
+    lappend changed $inst
+  }
+  return $changed
+}
+
+proc release_nets {masters places} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [changed_cells $masters $places] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -99,6 +107,69 @@ proc release_nets {masters places} {
   puts "eco: [dict size $nets] nets on changed cells, $released of them had wires"
 }
 
+# WIRES OVER CHANGED CELLS
+# A net that keeps its wires is fixed for the detailed router, which cannot reach a new cell's pin under such a wire
+# without a marker: the ECO route with only the changed cells' nets opened stalled at 514 markers, M1 and M2 spacing
+# and M2 shorts (runs/R025). eco/crossing.py, in a session of its own on the legalized database (the Tcl API has no
+# wire shape iterator), names every net with a wire or via on M1 or M2 over a changed cell or within two sites of it
+# on either side; their wires go too. Their pins stay where they were, so the global route's guides of the frozen
+# database still serve them.
+proc release_crossing_nets {masters places} {
+  set block [ord::get_db_block]
+  set cells_file $::out/changed_cells.txt
+  set nets_file $::out/crossing_nets.txt
+  set stream [open $cells_file w]
+  foreach inst [changed_cells $masters $places] {
+    puts $stream [$inst getName]
+  }
+  close $stream
+  write_db $::out/eco_legal.odb
+  set openroad [info nameofexecutable]
+  if {$openroad eq ""} {
+    error "eco: no path to openroad for eco/crossing.py"
+  }
+  file delete $nets_file
+  puts [exec env CROSS_ODB=$::out/eco_legal.odb CROSS_CELLS=$cells_file CROSS_OUT=$nets_file \
+    $openroad -python -no_splash -exit eco/crossing.py 2>@1]
+  file delete $::out/eco_legal.odb
+  if {![file exists $nets_file]} {
+    error "eco: eco/crossing.py wrote no $nets_file"
+  }
+  set stream [open $nets_file]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  set released 0
+  foreach name $names {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: crossing net $name not in the database"
+    }
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr released
+  }
+  puts "eco: wires of $released nets over changed cells taken off"
+}
+
+# Every signal net without wires has guides, which the detailed router follows: one without would be left open.
+proc check_guides {} {
+  set missing {}
+  set opened 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    incr opened
+    if {![llength [$net getGuides]]} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "eco: [llength $missing] of $opened unwired nets have no guides, [lrange $missing 0 9]"
+  }
+  puts "eco: each of $opened unwired nets has guides"
+}
+
 proc hold_clock_cells {} {
   set held 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -113,8 +184,9 @@ proc hold_clock_cells {} {
   puts "eco: $held clock cells held"
 }
 
-# A net that keeps its wires loses its global-route guides, so that the detailed router's track assignment and passes
-# take up only the opened nets. With the guides of every net in place, the lane's route went through all of them and
+# A net that keeps its wires loses its global-route guides in the route's own session (eco/route.tcl), so that the
+# detailed router's track assignment and passes take up only the opened nets; eco_placed.odb keeps every guide, so
+# that a route started again can open a frozen net. With the guides of every net in place, the lane's route went through all of them and
 # had taken 9 GB by a fifth of its first pass.
 proc guide_opened_nets_only {} {
   set cleared 0

@@ -16,6 +16,17 @@ set dbu [$block getDbUnitsPerMicron]
 remove_fillers
 set masters [instance_masters]
 set places [instance_places]
+
+# ROUTING DEMAND
+# A session started from a saved database holds no global routes: an incremental update there routes the opened nets
+# over an empty grid (its congestion table read no demand at all on the lane's saved global route, runs/R025), and
+# guides them through gcells that the kept wires fill. So the level's global route runs in full first, with its own
+# settings, and the update then routes the opened nets against the demand of every other net.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $out/reports/eco_0_grt.congestion.rpt {*}$grt_extra_args
 global_route -start_incremental
 
 proc find_net {name} {
@@ -133,8 +144,9 @@ if {$hold_buffers == 0} {
 report_timing_summary eco_1_placed
 legalize_edit $masters
 
+release_crossing_nets $masters $places
 release_nets $masters $places
 global_route -end_incremental -congestion_report_file $out/reports/eco_1_placed.congestion.rpt {*}$grt_extra_args
-guide_opened_nets_only
+check_guides
 write_db $out/eco_placed.odb
 puts "eco: placed ([elapsed])"

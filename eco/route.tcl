@@ -4,8 +4,8 @@ source eco/common.tcl
 source flow/route_stop.tcl
 
 # DETAILED ROUTE OF THE OPENED NETS
-# Only the nets that lost their wires carry guides, so the flow's route stage, which wants a guide on every net,
-# cannot take this database. The router's settings are the level's own.
+# Only the nets that lost their wires keep guides here (guide_opened_nets_only), so the flow's route stage, which wants
+# a guide on every net, cannot take this database. The router's settings are the level's own.
 load_stage $out/eco_placed.odb
 apply_flow_constraints
 set block [ord::get_db_block]
@@ -14,40 +14,106 @@ set block [ord::get_db_block]
 # A detailed route on a routed database can stop on a pin of a net that it did not open (DRT-1231, no access point),
 # and a route run on in the same session keeps the stopped route's wiring (the flow's repair stage, runs/R015). So
 # the route stops instead, names the pin in the file UNWIRE_FILE, and flow/fix_loop.sh (the repair stage's loop,
-# which make runs here too) starts it again from eco_placed.odb, with the named pins' nets unwired and given guides.
+# which make runs here too) starts it again from eco_placed.odb, with the named pins' nets unwired; eco_placed.odb
+# keeps the guides of every net.
+# flow/<level>/fix_unwire.txt lists the pins that the level's repair stage found without access; the ECO's route met
+# the first of them too (R025), so their nets are opened from the start.
 set unwire_file $::env(UNWIRE_FILE)
 set unwire {}
-if {[file exists $unwire_file]} {
-  set stream [open $unwire_file]
-  foreach pin [split [string trim [read $stream]] "\n"] {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco route: no net on $pin, which had no access point"
-    }
-    if {[$iterm getNet] ni $unwire} {
-      lappend unwire [$iterm getNet]
+set lines {}
+foreach path [list flow/$level/fix_unwire.txt $unwire_file] {
+  if {![file exists $path]} continue
+  set stream [open $path]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend lines $line
     }
   }
   close $stream
 }
-if {[llength $unwire]} {
-  global_route -start_incremental
-  foreach net $unwire {
-    puts "eco route: [$net getName] routed again, one of its pins had no access point"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+if {[llength $lines]} {
+  foreach line $lines {
+    if {[regexp {^NET (\S+)$} $line -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco route: no net $name, named by a marker of an earlier route"
+      }
+    } else {
+      # as in the repair stage (flow/fix.tcl): the name as the router wrote it, else without its escapes
+      set iterm [$block findITerm $line]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $line]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco route: no net on $line, which had no access point"
+      }
+      set net [$iterm getNet]
+    }
+    if {$net ni $unwire} {
+      lappend unwire $net
     }
   }
-  global_route -end_incremental {*}$grt_extra_args
 }
+foreach net $unwire {
+  puts "eco route: [$net getName] routed again, named by an earlier route's stop or markers"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+guide_opened_nets_only
+check_guides
 
+# Nets that keep their frozen wires carry no guides (eco/common.tcl), and the router cannot move them.
+set fixed {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![llength [$net getGuides]]} {
+    dict set fixed [$net getName] 1
+  }
+}
+puts "eco route: [dict size $fixed] nets keep their frozen wires"
+
+# The route runs up to the repair stage's last iteration (flow/fix.tcl), past the level's own: its late iterations
+# touch only the windows with markers.
+set eco_route_end_iteration 8
 route_or_stop $unwire_file "eco route" -output_drc $out/reports/eco_route.drc.rpt \
-  -output_maze $out/logs/eco_route.maze.log -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -verbose 1
+  -output_maze $out/logs/eco_route.maze.log -droute_end_iter $eco_route_end_iteration -drc_report_iter_step 1 -verbose 1
 
 set antennas [check_antennas -report_file $out/reports/eco_route.antenna.txt]
 set stream [open $out/reports/eco_route.drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+set report [read $stream]
 close $stream
+set violations [regexp -all -line {^\s*violation type:} $report]
 puts "eco route: $violations router violations, $antennas antenna violations"
+
+# MARKERS ON FROZEN WIRES
+# A marker that names a net which kept its frozen wires cannot be cleared by this route. The route stops with status
+# 3, as on a pin without access, and flow/fix_loop.sh starts it again from eco_placed.odb with those nets opened too.
+set frozen_marker_nets {}
+foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    # the router's name, else without its escapes, as the database holds it
+    set name [string range $source 4 end]
+    if {![dict exists $fixed $name]} {
+      set name [string map {\\ {}} $name]
+    }
+    if {[dict exists $fixed $name] && $name ni $frozen_marker_nets} {
+      lappend frozen_marker_nets $name
+    }
+  }
+}
+if {$violations > 0 && [llength $frozen_marker_nets]} {
+  set stream [open $unwire_file a]
+  foreach name $frozen_marker_nets {
+    puts $stream "NET $name"
+  }
+  close $stream
+  puts "eco route: [llength $frozen_marker_nets] nets with frozen wires stand in markers; the route starts again with\
+    them opened"
+  exit 3
+}
 write_db $out/eco_routed.odb
 puts "eco route: [elapsed]"

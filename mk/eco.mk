@@ -63,13 +63,14 @@ $$($(1)_ECO_DIR)/instances.tsv $$($(1)_ECO_DIR)/eco_0_start.spef &: $$($(1)_ECO_
 $$($(1)_ECO_DIR)/plan.tcl: $$($(1)_ECO_DIR)/instances.tsv eco/plan.py eco/kit_update.py $(ECO_KIT)/replacements.json
 	$$(PYTHON) eco/plan.py $$< $(ECO_KIT)/replacements.json $$@ $$(SLOW_LIBS) | tee $$($(1)_ECO_DIR)/logs/plan.log
 
-$$($(1)_ECO_DIR)/eco_placed.odb: $$($(1)_ECO_DIR)/plan.tcl eco/eco.tcl eco/common.tcl
+$$($(1)_ECO_DIR)/eco_placed.odb: $$($(1)_ECO_DIR)/plan.tcl eco/eco.tcl eco/common.tcl eco/crossing.py
 	$$($(1)_ECO_OPENROAD) eco/eco.tcl > $$($(1)_ECO_DIR)/logs/eco.log 2>&1 \
 	  || (tail -30 $$($(1)_ECO_DIR)/logs/eco.log; exit 1)
 
-# The route stops on a pin without access point with status 3, and flow/fix_loop.sh starts it again with that pin's
-# net unwired, as in the repair stage.
-$$($(1)_ECO_DIR)/eco_routed.odb: $$($(1)_ECO_DIR)/eco_placed.odb eco/route.tcl flow/fix_loop.sh flow/route_stop.tcl
+# The route stops on a pin without access point, or on a marker at a net that kept its frozen wires, with status 3,
+# and flow/fix_loop.sh starts it again with that pin's net or those nets unwired, as in the repair stage.
+$$($(1)_ECO_DIR)/eco_routed.odb: $$($(1)_ECO_DIR)/eco_placed.odb eco/route.tcl eco/common.tcl flow/fix_loop.sh \
+  flow/route_stop.tcl $(wildcard flow/$(1)/fix_unwire.txt)
 	flow/fix_loop.sh $$($(1)_ECO_DIR)/logs/route.log $$($(1)_ECO_DIR)/eco_route.unwire env \
 	  UNWIRE_FILE=$$(abspath $$($(1)_ECO_DIR))/eco_route.unwire $$($(1)_ECO_OPENROAD) eco/route.tcl
 

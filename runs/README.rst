@@ -378,3 +378,13 @@ area is standard-cell area in um2.
      - 23 first route, 30 after round 1, five gcells by one track after round 2, four in the row y = 34.77 um
      - 
      - 39,829 cells
+   * - R025
+     - 32c068f+
+     - pfu_lane
+     - kit-update ECO: on R023's database 9.45% of cells changed and the route stalled at 514 M1/M2 markers; fix (wires over changed cells opened, full global route first); trial on the lane's detailed route stopped on a known pin without access; the ECO on the frozen lane started
+     - +41.4 (stalled route)
+     - 0
+     - +7.6 (FF)
+     - 
+     - 514 router markers (stalled route)
+     - 2,352 of 24,898 cells changed

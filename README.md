@@ -18,9 +18,10 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 Figures come from the run or commit named beside them (records in [runs/](runs/README.rst)). The lane's figures
 come from its database built by the flow of commit 1c26c0c and that database's sign-off run (R020), and a build of
 every lane stage from synthesis on an empty build folder at commit 63eb2d4 gives the same layout and the same
-sign-off figures (R023); the rest stands
+sign-off figures (R023), as does a second such build at commit 32c068f (R025); the rest stands
 as of commit 2c6bd6d: the top's first routed pass and whole sign-off run (R008), and the top's new floorplan, tree
-and global route (R016, R017, R021 and R022), judged before detailed routing. **The lane is signed off**: its whole
+and global route (R016, R017, R021 and R022), judged before detailed routing, with the global route over the lane's
+global-route views of R024 (flow of commit c0a2d74). **The lane is signed off**: its whole
 sign-off run (R020) gives SIGNOFF PASS with 28 checks, setup +36.3 ps at SS, hold +9.8 ps, VSS drop 0.41%, no
 router marker and clean DRC and LVS. **The top is not signed off.** It is routed only once in full (R008, over
 12,943 global-route overflows), and fails routing, DRC, LVS, timing and IR drop there. On its new floorplan, with
@@ -46,7 +47,7 @@ route of the third route of R021 left 23,751 markers after its first pass and wa
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 20, lane 30 and 19 | `signoff --only mutants`, commit 3c852d3; lane also R007 |
 | SLVT share | at most 35% of cells | lane 0.2% (routed, R015), top 0.8% (routed, R008) | R015, R008 |
 | static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane VDD 0.40%, VSS 0.41% (sign-off, R020; 0.528% at a clock root on a row stub in R015 and R018, moved to a strap in R019); top 9.68% VDD and 38.5% VSS at sign-off on its first routed pass (with VDD-to-VSS shorts), 1.61% and 1.64% on the new grid in analyze_power_grid on the placed top | R020, R008, R016 |
-| kit update ECO | at most 10% of cells changed | lane 9.24% before its route (R007's database), top's replacement plan 9.90%; no ECO database routed | R014 |
+| kit update ECO | at most 10% of cells changed | lane 9.45% (2,352 of 24,898) on R023's final database, whose route stalled at 514 markers (R025); 9.24% before its route on R007's database (R014); top's replacement plan 9.90%; no ECO database routed clean | R025, R014 |
 
 ## What is closed and what is open
 
@@ -82,7 +83,10 @@ route's parasitics with a full route after, then again on that route in the rout
 route after each repair lost 53 to 55 ps of setup (R021). So built over R018's final lane views, the tree holds the
 port registers within 34.0 / 23.8 / 18.5 ps of their mean at SS / TT / FF and clock-pin slew to 47.9 ps at TT, and
 the global route ends with setup +7.9 ps at SS, hold +9.8 ps at FF, one gcell one track over capacity and six pins
-over the slew limit (R022). It has not been routed in detail from that route; the first pass of a detailed route of
+over the slew limit (R022). Over the lane's global-route views the second round leaves five gcells one track over,
+four of them in one gcell row at y = 34.77 um, 15.4 um below the lanes, with five or fifty overflow iterations in the
+incremental update alike (R024): the iteration count is not the cause, and that row's capacity is the next thing to
+read. It has not been routed in detail from that route; the first pass of a detailed route of
 R021's route took 62 minutes on seven threads and left 23,751 markers. The independent review of the floorplan and
 trunk (doc/design_review.rst, F1 to F9) has F1, F4, F6, F8 and F9 answered at the tree stage, F3 partly, F2
 (overflow after repair) open, and F5 and F7 (routed slew, routed IR drop) waiting for a routed top.
@@ -90,8 +94,12 @@ trunk (doc/design_review.rst, F1 to F9) has F1, F4, F6, F8 and F9 answered at th
 Open: the top's detailed route, its repair stage and a routed sign-off run, over the lane's final views of R020;
 the scan feedthrough to the far lanes, whose wire took 592 ps against a 400 ps budget on one route (R021); the
 project's own checks (flat timing, scan shift, four-state reset, targets) on both routed levels; the kit-update
-ECO's routed databases on both levels, whose detailed route over a routed database takes as long as a full route
-(R014), now to start from the lane's signed-off database of R020; the hand-off views, which `make handoff` builds only
+ECO's routed databases on both levels. The lane's ECO on its signed-off database changes 9.45% of its cells and
+meets timing on the flow's extraction with the updated rules (+41.4 ps setup at SS, +7.6 ps hold at FF), but its
+route stalled at 514 M1 and M2 markers (R025): the nets
+that kept their frozen wires could not be moved by the router, and the ECO's incremental global route had run over
+an empty grid. The ECO now opens every net whose M1 or M2 wire lies over a changed cell, runs a full global route
+first and routes to the repair stage's last iteration (R025); that route has not yet completed on the frozen lane; the hand-off views, which `make handoff` builds only
 after the ECO. Three mutants survive the bench, for reasons given in doc/plan.rst. Every open item stands in
 [signoff/pending](signoff/pending) with its reason.
 
