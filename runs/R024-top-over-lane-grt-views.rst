@@ -69,11 +69,29 @@ Four of the five gcells, R022's gcell and one of the two of the earlier run lie 
 35.34 um, in the strip 15.4 um below the lanes' south edge (the lanes start at y = 50.76 um). The M6 supply straps
 nearest it lie at y = 28.54 to 29.78 um and 37.18 to 38.42 um, so no strap covers that row. A count of the horizontal guides that span whole gcells at six
 x positions (157.4 to 274.3 um) in the rows from y = 33.06 to 36.48 um read 16 to 29 a gcell, 19 to 27 in the row of the overflow, with no
-row standing out, so the row's demand is not higher than its neighbours'; its capacity of 22 tracks is then the
-suspect. What takes it down has not been found yet (one candidate, not checked: the 0.57 um gcells beat against the
-0.54 um pitch of the M2 rails, so that some gcell rows hold two rails). The next step is the router's capacity of
-each gcell row across the strip, against the cut-line table of doc/plan.rst, before any change to the floorplan or
-the layer adjustments.
+row standing out, so the row's demand is not higher than its neighbours'; its capacity of 22 tracks is the cause.
+
+Capacity: the track grids of the horizontal layers against the 0.57 um gcells, counted on the placed database
+(tracks of each layer whose y falls in each gcell row)::
+
+    row 53  y = 30.21 um   M2 14  M4 11  M6 9
+    row 58  y = 33.06 um   M2 14  M4 12  M6 9
+    row 61  y = 34.77 um   M2 15  M4 11  M6 8     <- four of the five gcells over capacity
+    row 62  y = 35.34 um   M2 14  M4 12  M6 9
+    row 69  y = 39.33 um   M2 15  M4 11  M6 9     <- the earlier run's second gcell
+    row 71  y = 40.47 um   M2 14  M4 12  M6 8
+    every other row from 52 to 71:  M2 15  M4 12  M6 9
+
+The gcell height (0.57 um) is not a whole number of track pitches of M4 (0.048 um, 11.875 a gcell) or M6 (0.064 um,
+8.906 a gcell), so one gcell row in eight gets a track fewer on M4 and one in about eleven on M6. Row 61 is the one row
+of the strip's upper band where both fall together: with the router's adjustments (M2 0.3, M4 0.1, M6 0.15) it has
+about 27.2 horizontal tracks against 28.95 in most rows, and the gcells where the fill broadcast, its repeaters and
+the tag tracker's nets cross it end one track over. The overflow is an effect of how the router divides the tracks
+into gcells: the tracks themselves run on evenly, and the rows above and below row 61 have one to two tracks to
+spare in the same columns. The router has no option for the gcell size here (``global_route`` takes
+``-grid_origin`` only). Next step, to be judged at global route: move the grid origin so that no row where M4 and M6
+both lose a track lies in the strip's busy band (y = 30 to 48 um), or show that the detailed router absorbs these
+single tracks before taking that step.
 
 The global route of the second run with its guides, and the band below lane 2 (x = 130 to 300 um, y = 0 to 70 um)
 with the five gcells over capacity in red (``make figures-top``):
