@@ -89,9 +89,10 @@ about 27.2 horizontal tracks against 28.95 in most rows, and the gcells where th
 the tag tracker's nets cross it end one track over. The overflow is an effect of how the router divides the tracks
 into gcells: the tracks themselves run on evenly, and the rows above and below row 61 have one to two tracks to
 spare in the same columns. The router has no option for the gcell size here (``global_route`` takes
-``-grid_origin`` only). Next step, to be judged at global route: move the grid origin so that no row where M4 and M6
-both lose a track lies in the strip's busy band (y = 30 to 48 um), or show that the detailed router absorbs these
-single tracks before taking that step.
+``-grid_origin`` only), and moving the origin does not help: over every origin from 0 to 0.57 um in steps of 6 nm,
+counted the same way, at least one row between y = 28 and 50 um loses a track on both M4 and M6. Next step: a
+detailed route of such a global route, judged on its markers in the doubly short row, to show whether the router
+absorbs these single tracks; else one track less of horizontal demand in the strip's upper band.
 
 The global route of the second run with its guides, and the band below lane 2 (x = 130 to 300 um, y = 0 to 70 um)
 with the five gcells over capacity in red (``make figures-top``):

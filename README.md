@@ -86,8 +86,8 @@ the global route ends with setup +7.9 ps at SS, hold +9.8 ps at FF, one gcell on
 over the slew limit (R022). Over the lane's global-route views the second round leaves five gcells one track over,
 four of them in one gcell row at y = 34.77 um, 15.4 um below the lanes, with five or fifty overflow iterations in the
 incremental update alike (R024): the iteration count is not the cause. That row is where the router's 0.57 um gcells
-hold one M4 and one M6 track fewer than their neighbours, since neither pitch divides the gcell; the next step is to
-move the router's grid origin so that no such row lies in the strip's busy band, judged at global route. It has not been routed in detail from that route; the first pass of a detailed route of
+hold one M4 and one M6 track fewer than their neighbours, since neither pitch divides the gcell, and no grid origin
+keeps such a row out of the strip's upper band; the next step is a detailed route judged on its markers in that row. It has not been routed in detail from that route; the first pass of a detailed route of
 R021's route took 62 minutes on seven threads and left 23,751 markers. The independent review of the floorplan and
 trunk (doc/design_review.rst, F1 to F9) has F1, F4, F6, F8 and F9 answered at the tree stage, F3 partly, F2
 (overflow after repair) open, and F5 and F7 (routed slew, routed IR drop) waiting for a routed top.
