@@ -109,9 +109,23 @@ The ECO on the frozen lane
 32c068f with the hand-restamped route stages of R024; its repair stage gave R023's lines, 2135, 1067, 1010, 12 and 0
 markers, setup +37.7 ps at SS and hold +9.8 ps at FF, and its final layout picture has R020's MD5 sum).
 
-At the commit of this record the ECO had timed the frozen lane on its old-kit extraction (``reports/
-eco_0_old_kit.timing.txt``: setup +37.7 ps at SS, hold +21.8 ps at SS and +9.8 ps at FF, the repair stage's figures)
-and was running on; its route had not started. Its figures are not part of this record.
+Its steps up to the route (``logs/start.log``, ``logs/eco.log``, ``reports/eco_*.timing.txt``, flow extraction; the
+opened nets are timed without wires there)::
+
+    frozen lane, old kit:      slow_setup_wns 37.7   fast_hold_wns 9.8
+    frozen lane, updated kit:  slow_setup_wns 15.9   fast_hold_wns 10.1
+    eco: 0 flops swapped, 1111 gates rebuilt with 1076 helpers of their own and 13 shared (124 s)
+    eco: 2200 of 2489 changes taken by the replacement, 34 buffers added by electrical repair, up to 127 hold buffers
+    RSZ-0032 Inserted 14 hold buffers.
+    crossing: 6126 of 26005 wired nets cross 2255 changed cells on M1 M2 (halo 0.108 um, 361582 shapes read)
+    eco: wires of 6126 nets over changed cells taken off
+    eco: 5679 nets on changed cells, 65 of them had wires
+    eco: each of 7781 unwired nets has guides
+    eco: placed (287 s)
+    after placement:  slow_setup_wns 47.6   slow_hold_wns 24.1   fast_hold_wns 12.0   no negative slack
+
+Its detailed route started at 23:18 UTC on eight threads and had not ended at the commit of this record; its
+markers, the swaps after it and the change count of the final database are not part of this record.
 
 Not run in this record: the ECO's later steps (threshold-voltage swaps, final stage) and its sign-off, on either
 database.
