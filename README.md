@@ -87,7 +87,8 @@ over the slew limit (R022). Over the lane's global-route views the second round 
 four of them in one gcell row at y = 34.77 um, 15.4 um below the lanes, with five or fifty overflow iterations in the
 incremental update alike (R024): the iteration count is not the cause. That row is where the router's 0.57 um gcells
 hold one M4 and one M6 track fewer than their neighbours, since neither pitch divides the gcell, and no grid origin
-keeps such a row out of the strip's upper band; the next step is a detailed route judged on its markers in that row. It has not been routed in detail from that route; the first pass of a detailed route of
+keeps such a row out of the strip's upper band; the next step is a detailed route judged on its markers in that
+row. The top has not been routed in detail from R022's or R024's route; the first pass of a detailed route of
 R021's route took 62 minutes on seven threads and left 23,751 markers. The independent review of the floorplan and
 trunk (doc/design_review.rst, F1 to F9) has F1, F4, F6, F8 and F9 answered at the tree stage, F3 partly, F2
 (overflow after repair) open, and F5 and F7 (routed slew, routed IR drop) waiting for a routed top.
@@ -97,11 +98,11 @@ the scan feedthrough to the far lanes, whose wire took 592 ps against a 400 ps b
 project's own checks (flat timing, scan shift, four-state reset, targets) on both routed levels; the kit-update
 ECO's routed databases on both levels. The lane's ECO on its signed-off database changes 9.45% of its cells and
 meets timing on the flow's extraction with the updated rules (+41.4 ps setup at SS, +7.6 ps hold at FF), but its
-route stalled at 514 M1 and M2 markers (R025): the nets
-that kept their frozen wires could not be moved by the router, and the ECO's incremental global route had run over
-an empty grid. The ECO now opens every net whose M1 or M2 wire lies over a changed cell, runs a full global route
-first and routes to the repair stage's last iteration (R025); that route has not yet completed on the frozen lane; the hand-off views, which `make handoff` builds only
-after the ECO. Three mutants survive the bench, for reasons given in doc/plan.rst. Every open item stands in
+route stalled at 514 M1 and M2 markers (R025): the nets that kept their frozen wires could not be moved by the
+router, and the ECO's incremental global route had run over an empty grid. The ECO now opens every net whose M1 or
+M2 wire lies over a changed cell, runs a full global route first and routes to the repair stage's last iteration
+(R025); that route has not yet completed on the frozen lane, and no ECO configuration has been signed off; the
+hand-off views, which `make handoff` builds only after the ECO. Three mutants survive the bench, for reasons given in doc/plan.rst. Every open item stands in
 [signoff/pending](signoff/pending) with its reason.
 
 ## Using the repository
