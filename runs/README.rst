@@ -388,3 +388,13 @@ area is standard-cell area in um2.
      - 
      - 514 router markers (stalled route)
      - 2,352 of 24,898 cells changed
+   * - R026
+     - c0a2d74
+     - obelisk_pfu
+     - global route over the rebuilt lane's final views; not routed in detail
+     - +9.5
+     - 0
+     - +8.9 (FF)
+     - 25 first route, 8 after round 1, two gcells by one track after round 2, both in gcell rows short of a track
+     - 
+     - 39,082 cells

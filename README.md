@@ -21,7 +21,7 @@ every lane stage from synthesis on an empty build folder at commit 63eb2d4 gives
 sign-off figures (R023), as does a second such build at commit 32c068f (R025); the rest stands
 as of commit 2c6bd6d: the top's first routed pass and whole sign-off run (R008), and the top's new floorplan, tree
 and global route (R016, R017, R021 and R022), judged before detailed routing, with the global route over the lane's
-global-route views of R024 (flow of commit c0a2d74). **The lane is signed off**: its whole
+global-route views of R024 and over its final views of R026 (flow of commit c0a2d74). **The lane is signed off**: its whole
 sign-off run (R020) gives SIGNOFF PASS with 28 checks, setup +36.3 ps at SS, hold +9.8 ps, VSS drop 0.41%, no
 router marker and clean DRC and LVS. **The top is not signed off.** It is routed only once in full (R008, over
 12,943 global-route overflows), and fails routing, DRC, LVS, timing and IR drop there. On its new floorplan, with
@@ -31,9 +31,9 @@ route of the third route of R021 left 23,751 markers after its first pass and wa
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.3 ps at SS (sign-off, R020); top -425.9 ps at SS (sign-off, first routed pass, no repair after global route, R008), +7.9 ps at global route on the new floorplan (R022) | R020, R008, R022 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.3 ps at SS (sign-off, R020); top -425.9 ps at SS (sign-off, first routed pass, no repair after global route, R008), +7.9 ps at global route on the new floorplan (R022), +9.5 ps over the rebuilt lane's final views (R026) | R020, R008, R022, R026 |
 | setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.3 ps (R020); top not met | R020, R022 |
-| hold at SS and FF | met | lane +9.8 ps (sign-off, R020; +21.8 ps at SS on the flow's extraction); top -154.2 ps at FF (sign-off, R008), +9.8 ps at FF at global route on the new floorplan (R022) | R020, R008, R022 |
+| hold at SS and FF | met | lane +9.8 ps (sign-off, R020; +21.8 ps at SS on the flow's extraction); top -154.2 ps at FF (sign-off, R008), +9.8 ps at FF at global route on the new floorplan (R022), +8.9 ps over the rebuilt lane's final views (R026) | R020, R008, R022, R026 |
 | sustained throughput | at least 7.0 elements a cycle | 7.909 | bench `+test=workload`, commit 9e94643 |
 | resident throughput | 8 elements a cycle | 8.000 | bench `+test=resident`, commit 9e94643 |
 | fill to element | at most 7 cycles | 6 | bench `+test=latency`, commit 9e94643 |
@@ -88,7 +88,9 @@ four of them in one gcell row at y = 34.77 um, 15.4 um below the lanes, with fiv
 incremental update alike (R024): the iteration count is not the cause. That row is where the router's 0.57 um gcells
 hold one M4 and one M6 track fewer than their neighbours, since neither pitch divides the gcell, and no grid origin
 keeps such a row out of the strip's upper band; the next step is a detailed route judged on its markers in that
-row. The top has not been routed in detail from R022's or R024's route; the first pass of a detailed route of
+row. Over the rebuilt lane's final views the global route meets timing (setup +9.5 ps at SS, hold +8.9 ps at FF)
+with two gcells one track over, both in such rows (R026). The top has not been routed in detail from R022's, R024's
+or R026's route; the first pass of a detailed route of
 R021's route took 62 minutes on seven threads and left 23,751 markers. The independent review of the floorplan and
 trunk (doc/design_review.rst, F1 to F9) has F1, F4, F6, F8 and F9 answered at the tree stage, F3 partly, F2
 (overflow after repair) open, and F5 and F7 (routed slew, routed IR drop) waiting for a routed top.
