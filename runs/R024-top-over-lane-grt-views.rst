@@ -14,9 +14,9 @@ Every global route of this floorplan since R021 ends its second repair round, in
 a gcell or two one track over capacity:
 
 - R022 (over R018's final lane views): one gcell, horizontal, x = 204.6 um, y = 34.8 um.
-- A run over R023's final lane views at commit 32c068f, made after the landing window of the session that made R023,
-  whose build folder did not survive: overflow 8 (M4 6, M6 2) in two gcells, at (157.32, 34.77) and
-  (209.19, 39.33) um; setup +9.5 ps at SS, hold +8.9 ps at FF. These figures were read from that run's log at the
+- A run over R023's final lane views at commit 32c068f, on a build folder that did not survive and was not
+  recorded then: overflow 8 after round 1's full route (M4 6, M6 2), and two gcells one track over after round 2,
+  at (157.32, 34.77) and (209.19, 39.33) um; setup +9.5 ps at SS, hold +8.9 ps at FF (R026 repeats these figures). These figures were read from that run's log at the
   time; the log itself is gone.
 
 The incremental update ran five overflow iterations (``grt_extra_args``), a bound set for the full route's time. For
@@ -110,4 +110,4 @@ Stamps
 ``flow/route.tcl`` changed inside the top's separate repair step only (the count of gcells over capacity), which the
 lane does not run. The lane's stamps of its global and detailed route (``build/pfu_lane/5_1_grt.stamp``,
 ``5_2_route.stamp``) were written again by hand with the file's new hash and their old dates, so that the lane's
-routed database of this session, built from the same commands, was not routed again.
+routed database of R025, built from the same commands, was not routed again.

@@ -8,9 +8,8 @@ that showed where its route fails.
 Before: the ECO route stalls
 ----------------------------
 
-``make eco-lane ECO_THREADS=6`` on R023's final database (the flow of commit 63eb2d4), started after the landing
-window of the session that made R023, whose build folder did not survive; the figures below were read from its logs
-at the time and the logs are gone:
+``make eco-lane ECO_THREADS=6`` on R023's final database (the flow of commit 63eb2d4), on a build folder that did
+not survive and was not recorded then; the figures below were read from its logs at the time and the logs are gone:
 
 - replacement plan: 2,200 instances (1,111 banned gates rebuilt, no flop swapped); 0 of 27,713 instances banned
   after the ECO;
@@ -23,7 +22,7 @@ at the time and the logs are gone:
 Diagnosis
 ---------
 
-Three causes, each read in a scratch session on this session's lane databases:
+Three causes, each read in a scratch OpenROAD session on the lane databases built for this record:
 
 1. **Kept wires cannot move.** ``eco/eco.tcl`` took the wires off the nets of the changed cells only, and the route
    took the guides off every net that kept its wires, so that the router would work on the opened nets alone
@@ -64,8 +63,8 @@ Trial on the lane's detailed route
 ----------------------------------
 
 To judge the fix before the lane's final stage was rebuilt on this machine, the ECO ran up to its route in a copy of
-the working tree (``make build/eco/pfu_lane/eco_routed.odb ECO_THREADS=4``), with this session's
-``build/pfu_lane/5_2_route.odb`` (six router markers, before the repair stage), its flow extraction and its DEF
+the working tree (``make build/eco/pfu_lane/eco_routed.odb ECO_THREADS=4``), with the lane's
+``build/pfu_lane/5_2_route.odb`` of this record's build (six router markers, before the repair stage), its flow extraction and its DEF
 standing in for the frozen database. Its figures are not those of the ECO on the frozen lane.
 
 From ``logs/eco.log``::
@@ -105,7 +104,7 @@ instead (below).
 The ECO on the frozen lane
 --------------------------
 
-``make eco-lane ECO_THREADS=8`` from 23:11 UTC, on this session's final lane database (the lane rebuilt at commit
+``make eco-lane ECO_THREADS=8`` from 23:11 UTC, on the lane's final database of this record's build (the lane rebuilt at commit
 32c068f with the hand-restamped route stages of R024; its repair stage gave R023's lines, 2135, 1067, 1010, 12 and 0
 markers, setup +37.7 ps at SS and hold +9.8 ps at FF, and its final layout picture has R020's MD5 sum).
 

@@ -2,8 +2,8 @@ R026: the top's global route over the rebuilt lane's final views
 =================================================================
 
 ``make lane-views LANE_VIEW_STAGE=6_final THREADS=4`` and then ``make grt-top LANE_VIEW_STAGE=6_final`` (eight
-threads) on 2026-12-22 (23:10 to 00:27 UTC), at commit c0a2d74's flow, over the lane's final database of this
-session (rebuilt from synthesis, R025, the same layout as R020 and R023). The lane's views are the final ones that
+threads) from 2026-12-22 23:10 to 2026-12-23 00:27 UTC, at commit c0a2d74's flow, over the lane's final database of R025's
+build (rebuilt from synthesis, R025, the same layout as R020 and R023). The lane's views are the final ones that
 sign-off reads. Nothing was routed in detail.
 
 From ``logs/5_1_grt.log`` and ``logs/5_1_grt_repair.log``::
@@ -28,12 +28,12 @@ The two gcells over capacity (``reports/5_1_grt.repair_congestion.rpt``), one tr
     (209.19, 39.33) - (209.76, 39.90)   capacity 23, usage 24     gcell row 69: M4 11 tracks
 
 Both lie in the gcell rows that R024 found short of a track by the router's division of the tracks into 0.57 um
-gcells, and these figures equal those of the run over R023's views that R024 quotes from the earlier session's log
+gcells, and these figures equal those of the run over R023's views that R024 quotes from that run's log
 (+9.5 ps, +8.9 ps, the same two gcells): the flow and the lane's layout repeat.
 
 Timing is met at global route (setup +9.5 ps at SS, hold +8.9 ps at FF, no negative slack), and the overflow is two
 single tracks in gcell rows whose capacity the router undercounts. The detailed route of this global route was not
-started in this session (its first pass alone took 62 minutes in R021); it is the next run, judged on its markers in
+started for this record (its first pass alone took 62 minutes in R021); it is the next run, judged on its markers in
 those two rows.
 
 Not run: the detailed route and every later stage of the top, and its sign-off.
