@@ -64,6 +64,21 @@ foreach net $unwire {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# CLOCK NETS WITH A NON-DEFAULT RULE
+# The tree's nets carry its double-spacing rule. Kept as frozen wires, the router measures their pin vias against the
+# M1 and M2 rails with that rule and cannot move them: the lane's ECO route of R025 stalled at 400 markers, 287 of them
+# between such a net and VDD or VSS (clknet_0_u_slot_table.g_slot[42].count_clock: a VIA12 22 nm below the VSS rail,
+# 36 nm asked), most of the rest between one and an opened signal net. The frozen route made those vias itself, with
+# no marker. So every wired net with a non-default rule is routed again here, under its rule, from the guides that
+# eco_placed.odb keeps.
+set ndr_opened 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr ndr_opened
+}
+puts "eco route: $ndr_opened nets with a non-default rule routed again"
 guide_opened_nets_only
 check_guides
 
