@@ -13,17 +13,9 @@ global_connect
 check_placement -verbose
 
 # NAMES
-# The clock branches name a buffer and the net that it drives alike, which a Verilog netlist cannot hold, since
-# instances and nets share one name space there. Such a net takes the suffix _net.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "finish: $renamed nets renamed apart from their drivers"
+# Nets named like an instance are renamed apart (flow/names.tcl); after the repair stage there should be none.
+source flow/names.tcl
+rename_nets_apart finish
 
 # A net named like a port that it does not connect would be read as that port's second driver in Verilog.
 foreach net [[ord::get_db_block] getNets] {

@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 load_stage $out/5_2_route.odb
 apply_flow_constraints
 set block [ord::get_db_block]
+# Nets named like an instance are renamed as the route's extraction named them (flow/names.tcl).
+source flow/names.tcl
+rename_nets_apart fix
 set start [clock seconds]
 
 # MARGINS
@@ -201,7 +204,14 @@ foreach inst [$block getInsts] {
 }
 
 # SETUP
-# Threshold-voltage swaps keep each cell's footprint and pins, so no wire moves.
+# Threshold-voltage swaps keep each cell's footprint and pins, so no wire moves. The repair also sizes cells up within
+# the Liberty footprint, which can widen a cell (the top's routed database: 110 up, BUFx5 to BUFx6f among them, which
+# then overlapped their locked neighbours, runs/R027). A cell whose width changes here is legalized with the hold
+# buffers below, and its nets are routed again.
+set routed_widths [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_widths [$inst getName] [[$inst getMaster] getWidth]
+}
 repair_timing -setup -setup_margin $fix_setup_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -repair_tns 100
 
@@ -277,6 +287,16 @@ foreach pin [slew_violations] {
   puts "fix: slew still over the limit at $pin"
 }
 
+set widened {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_widths $name] && [dict get $routed_widths $name] != [[$inst getMaster] getWidth] \
+      && $inst ni $slew_resized} {
+    lappend widened $inst
+  }
+}
+puts "fix: [llength $widened] cells widened by the setup repair"
+
 # HOLD
 # Every placed cell is locked first, so that legalization moves only the new buffers. Their nets and the nets that
 # they split are routed again.
@@ -295,8 +315,8 @@ if {[worst_slack fast min] < $fix_hold_margin * 1e-12} {
   repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $fix_hold_buffer_percent
 }
 set added {}
-set resized $slew_resized
-foreach inst $slew_resized {
+set resized [concat $slew_resized $widened]
+foreach inst $resized {
   $inst setPlacementStatus PLACED
 }
 foreach inst [$block getInsts] {

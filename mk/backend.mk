@@ -50,18 +50,18 @@ build/$(1)/5_2_route.odb: build/$(1)/5_2_route.stamp
 	ROUTE_STEP=detailed $$($(1)_ROUTE) flow/route.tcl > build/$(1)/logs/5_2_route.log 2>&1 \
 	  || (tail -30 build/$(1)/logs/5_2_route.log; exit 1)
 
-build/$(1)/5_2_route.spef: build/$(1)/5_2_route.odb flow/extract.tcl
+build/$(1)/5_2_route.spef: build/$(1)/5_2_route.odb flow/extract.tcl flow/names.tcl
 	STAGE=5_2_route $$($(1)_BACKEND) flow/extract.tcl > build/$(1)/logs/5_2_route.extract.log 2>&1 \
 	  || (tail -30 build/$(1)/logs/5_2_route.extract.log; exit 1)
 
-build/$(1)/5_3_fix.stamp: FORCE build/$(1)/5_2_route.odb build/$(1)/5_2_route.spef flow/fix.tcl flow/fix_loop.sh flow/route_stop.tcl \
+build/$(1)/5_3_fix.stamp: FORCE build/$(1)/5_2_route.odb build/$(1)/5_2_route.spef flow/fix.tcl flow/names.tcl flow/fix_loop.sh flow/route_stop.tcl \
   $$$$(wildcard flow/$(1)/fix_unwire.txt) $$$$($(1)_BACKEND_INPUTS) $$$$($(1)_BLOCK_VIEWS)
 	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^)
 
 build/$(1)/5_3_fix.odb: build/$(1)/5_3_fix.stamp
 	flow/fix_loop.sh build/$(1)/logs/5_3_fix.log build/$(1)/5_3_fix.unwire env $$($(1)_ROUTE) flow/fix.tcl
 
-build/$(1)/6_final.stamp: FORCE build/$(1)/5_3_fix.odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py \
+build/$(1)/6_final.stamp: FORCE build/$(1)/5_3_fix.odb flow/finish.tcl flow/names.tcl flow/stream_gds.py flow/layout_image.py \
   $$$$($(1)_BACKEND_INPUTS) $$$$($(1)_BLOCK_VIEWS) $(4)
 	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^)
 
