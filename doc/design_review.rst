@@ -233,7 +233,9 @@ found sound. The findings below are open until the run named in "covered by" sho
        (runs/R016). With the second repair round in the router's incremental mode, one gcell one track over after
        repair (runs/R022). Over the lane's global-route views, five gcells one track over, four in one gcell row at
        y = 34.77 um, with five or fifty overflow iterations in the incremental update alike: there the 0.57 um gcells hold
-       one M4 and one M6 track fewer than their neighbours (runs/R024)
+       one M4 and one M6 track fewer than their neighbours (runs/R024). Over the rebuilt lane's final views two such
+       gcells one track over (runs/R026); that global route routed in detail to 10 markers after five passes, none
+       within a gcell of the two, so zero overflow is still not met but the route is not held up there (runs/R027)
    * - F3
      - The strip's margin at x = 284.9 um is 26% of capacity (1,475 nets for 1,987 tracks), not 35%. The lane pins
        have no slew limit (R012: 3,157 pins over 320 ps), and the repeaters that a limit brings (about 4,000) change

@@ -62,7 +62,9 @@ is given by one variable, ``ECO_LANE_START`` and ``ECO_TOP_START`` (a folder hol
        which only the opened nets keep their global-route guides. A net that keeps its frozen wires has no guides and
        cannot be moved by the router, which is why a new cell's pins under such a wire once held 514 markers (R025).
        A marker left on a frozen net's wire stops the route with status 3, and ``flow/fix_loop.sh`` starts it again
-       from ``eco_placed.odb`` (which keeps every guide) with those nets opened too
+       from ``eco_placed.odb`` (which keeps every guide) with those nets opened too. Every net of the clock tree's
+       non-default rule is opened from the start: kept, its pin vias stood 22 nm from the rails where its rule asks
+       36 nm, and the route stalled at 400 such markers (R028)
    * - ``eco/polish.tcl``, ``eco/swap.tcl``
      - repair setup on the route's extraction by threshold-voltage swaps only, which keep each cell's layout and
        wiring. The swaps are found in one session and made on the routed database in another without the global
@@ -91,7 +93,8 @@ Changed instances are counted against the frozen database's standard cells, taps
 first ran up to its detailed route on R007's database, where the route of the opened nets on two threads took as
 long and as much memory as a route of the whole lane and was stopped (runs/R014-eco-trial.rst). On R023's final
 database it ran to the end, but its route stalled at 514 markers, so that database is not clean
-(runs/R025-lane-eco-route-opened-nets.rst, whose fix has not yet routed to the end).
+(runs/R025-lane-eco-route-opened-nets.rst). On the frozen lane, with the tree's nets opened too, the route ends with
+one marker, a spacing of the tree's own rule to VDD on a net that it routed itself (runs/R028-lane-eco-route-tree-nets-opened.rst).
 
 .. list-table:: Changed instances
    :header-rows: 1
@@ -115,6 +118,12 @@ database it ran to the end, but its route stalled at 514 markers, so that databa
      - 1,197
      - 18
      - 2,352 of 24,898, 9.45% (R025)
+   * - ``pfu_lane``, on the frozen lane (R025's build), one router marker
+     - 1,137
+     - 0
+     - 1,173
+     - 18
+     - 2,328 of 24,898, 9.35% (R028)
    * - ``obelisk_pfu``
      - not yet run
      - not yet run
@@ -163,12 +172,12 @@ the old kit. Under the updated kit they come from the flow's extraction with the
      - not read
      - +7.6
      - R025, flow extraction with the updated rules
-   * - ``pfu_lane``, after the ECO, route clean
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
-     -
+   * - ``pfu_lane``, after the ECO, one router marker
+     - +35.1
+     - +222.0
+     - +25.4
+     - +11.5
+     - R028, final stage's flow extraction with the updated rules; its sign-off run had not ended at the landing
    * - ``obelisk_pfu``, frozen, old kit
      - -425.9
      - +167.8

@@ -398,3 +398,23 @@ area is standard-cell area in um2.
      - 25 first route, 8 after round 1, two gcells by one track after round 2, both in gcell rows short of a track
      - 
      - 39,082 cells
+   * - R027
+     - c0a2d74, 889d269
+     - obelisk_pfu
+     - detailed route of R026's global route (five passes, 9,251 s); repair stage stopped on two flow faults (SPEF names, widened cells), fixed, and started again
+     - -96.0 (route's extraction, before repair)
+     - -1,570.3
+     - -15.1 (FF)
+     - two gcells by one track (R026)
+     - 10 router markers after pass 5
+     - 39,082 cells
+   * - R028
+     - 9493660
+     - pfu_lane
+     - kit-update ECO on the frozen lane with the tree's nets routed again: route to 1 marker, 58 swaps, final stage
+     - +35.1
+     - 0
+     - +11.5 (FF)
+     - 
+     - 1 router marker (the tree's spacing rule)
+     - 2,328 of 24,898 cells changed (9.35%)

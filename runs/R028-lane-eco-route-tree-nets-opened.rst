@@ -1,0 +1,88 @@
+R028: the lane's ECO route with the tree's nets routed again
+============================================================
+
+``make eco-lane ECO_THREADS=6`` from 2026-12-23 02:52 UTC at commit 9493660, on the ECO's placed database of R025
+(``build/eco/pfu_lane/eco_placed.odb``, unchanged: frozen lane under the updated kit, 2,255 changed cells, 7,781 nets
+opened, +47.6 ps setup at SS and +12.0 ps hold at FF after placement). Only the route stage ran again. The top's
+detailed route (R027) ran beside it on eight threads.
+
+Diagnosis of R025's stall
+-------------------------
+
+R025's route on the frozen lane stalled at about 400 markers from pass 5 on (17,430, 1,426, 959, 435, 401, 400).
+Pass 5's markers (``reports/eco_route.drc.rpt-4.rpt`` of that run): 400 metal spacing and 1 short; M1 115, M2 284,
+M3 2; 287 of them between a net and VDD or VSS. Their signal side was mostly the gated clock nets of the slot table,
+the reuse window and the pending queue, which carry the tree's non-default rule (``CTS_NDR_*``: M1 to M3 width 18,
+spacing 36 nm; M4 and M5 width 24, spacing 48 nm), lie on no changed cell and had kept their frozen wires. In a
+scratch session on the frozen ``6_final.odb`` and on ``eco_placed.odb``, ``clknet_0_u_slot_table.g_slot[42]
+.count_clock`` has the same wire in both; its marker (M2, (25.330, 57.204) to (25.367, 57.231) um) is the M2 landing
+of its VIA12 at (25.339, 57.184) to (25.367, 57.206), 22 nm from the VSS rail where its rule asks 36 nm. The frozen
+route made that via itself and ended with no marker, and sign-off's DRC passes on the frozen lane (R023): the rule is
+the router's, not the kit's. On a kept wire the router measures it and cannot move the wire.
+
+Fix (commit 9493660, ``eco/route.tcl``): every wired net with a non-default rule is routed again under its rule,
+from the guides that ``eco_placed.odb`` keeps::
+
+    eco route: 365 nets with a non-default rule routed again
+    eco: guides taken off 18995 wired nets
+    eco: each of 8147 unwired nets has guides
+    eco route: 18995 nets keep their frozen wires
+
+Route
+-----
+
+From ``logs/route.log.1`` (``DRT-0199``, ``DRT-0267``), against R025's run::
+
+    pass     R025     R028    elapsed (R028)
+    1      17,430   17,090    00:37:33
+    2       1,426    1,075    00:57:39
+    3         959      533    00:35:24
+    4         435       52    00:14:45
+    5         401       32    00:06:22
+    6         400       24    00:04:50
+    7          --       22    00:05:59
+    8          --       22    00:04:56
+
+    9           --        1    01:11:30
+    eco route: 1 router violations, 0 antenna violations
+    eco route: 14451 s
+
+The one marker left (``reports/eco_route.drc.rpt``) is the router's rule again, on a net that it routed itself::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:clknet_0_u_slot_table.g_slot\[121\].count_clock
+        bbox = (88.5630, 63.9990) - (88.6290, 64.0260) on Layer M2
+
+It names no net that kept its frozen wires, so the route did not start again and wrote ``eco_routed.odb``. Make went
+on through the rest of the ECO (threshold-voltage swaps, final stage, record).
+
+Timing and changes
+------------------
+
+Flow extraction with the updated rules (``reports/eco_N_*.timing.txt``; the final stage's own extraction last)::
+
+    stage                        setup SS   hold SS   hold FF   setup TNS
+    eco_1_placed                   +47.6     +24.1     +12.0       0
+    eco_2_routed                  -137.0     +25.4     +11.5    -6,468.4
+    eco_3_polished (58 swaps)      +35.1     +25.4     +11.5       0
+    6_final (ECO database)         +35.1     +25.4     +11.5       0
+
+The route cost 185 ps of setup at SS: the worst path after it (``reports/eco_2_routed.setup_paths.txt``) runs from
+``line[28]_reg`` through an OR4x1 at 257.7 ps of slew into ``pending_queue_full_reg/D``, and the reuse window's
+clock-gate enables follow at -117 to -85 ps. ``eco/polish.tcl`` found 58 swaps, all to SLVT (9 NOR4xp25, 8 BUFx2, 4
+HB1xp67 among them), and the final stage, which extracts again, reads the same figures as the polished session.
+
+``reports/eco.txt`` (``eco/count_changes.py`` against the frozen DEF) and ``reports/banned.txt``::
+
+    count_changes: 2328 of 24898 standard cells changed (9.35%): 1137 added, 0 removed, 1173 resized, 18 moved;
+    0 of 9 macros moved
+    count_banned: 0 of 27713 instances (0.00%) banned by the kit update
+
+The earlier ECO of R025 counted 2,352 (9.45%: 1,137 added, 1,197 resized, 18 moved); here the 1,173 resized cells
+include the 58 swaps. Both stay under the 10% limit.
+
+The ECO database's layout (``build/eco/pfu_lane/final/build/pfu_lane/6_final.png``):
+
+.. image:: img/R028_pfu_lane_eco_final.png
+
+SIGNOFF_ECO_LANE

@@ -21,17 +21,20 @@ every lane stage from synthesis on an empty build folder at commit 63eb2d4 gives
 sign-off figures (R023), as does a second such build at commit 32c068f (R025); the rest stands
 as of commit 2c6bd6d: the top's first routed pass and whole sign-off run (R008), and the top's new floorplan, tree
 and global route (R016, R017, R021 and R022), judged before detailed routing, with the global route over the lane's
-global-route views of R024 and over its final views of R026 (flow of commit c0a2d74). **The lane is signed off**: its whole
+global-route views of R024 and over its final views of R026 (flow of commit c0a2d74), and the top's first detailed
+route on the new floorplan (R027, flow of c0a2d74 to the route, of 889d269 for its repair stage). The lane's
+kit-update ECO figures come from R028 (commit 9493660). **The lane is signed off**: its whole
 sign-off run (R020) gives SIGNOFF PASS with 28 checks, setup +36.3 ps at SS, hold +9.8 ps, VSS drop 0.41%, no
 router marker and clean DRC and LVS. **The top is not signed off.** It is routed only once in full (R008, over
 12,943 global-route overflows), and fails routing, DRC, LVS, timing and IR drop there. On its new floorplan, with
 port drivers at their ports and a second repair round in the router's incremental mode, the global route meets
-timing (setup +7.9 ps at SS, hold +9.8 ps at FF) with one gcell one track over capacity (R022); a first detailed
-route of the third route of R021 left 23,751 markers after its first pass and was stopped.
+timing (setup +7.9 ps at SS, hold +9.8 ps at FF) with one gcell one track over capacity (R022). R026's global route
+routes in detail to 10 markers after five passes (R027); on that route's extraction setup is -96.0 ps at SS and hold
+-15.1 ps at FF before the repair stage, whose route had not ended when these figures were written.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.3 ps at SS (sign-off, R020); top -425.9 ps at SS (sign-off, first routed pass, no repair after global route, R008), +7.9 ps at global route on the new floorplan (R022), +9.5 ps over the rebuilt lane's final views (R026) | R020, R008, R022, R026 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.3 ps at SS (sign-off, R020); top -425.9 ps at SS (sign-off, first routed pass, no repair after global route, R008), +7.9 ps at global route on the new floorplan (R022), +9.5 ps over the rebuilt lane's final views (R026), -96.0 ps on its detailed route's extraction before repair (R027) | R020, R008, R022, R026, R027 |
 | setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.3 ps (R020); top not met | R020, R022 |
 | hold at SS and FF | met | lane +9.8 ps (sign-off, R020; +21.8 ps at SS on the flow's extraction); top -154.2 ps at FF (sign-off, R008), +9.8 ps at FF at global route on the new floorplan (R022), +8.9 ps over the rebuilt lane's final views (R026) | R020, R008, R022, R026 |
 | sustained throughput | at least 7.0 elements a cycle | 7.909 | bench `+test=workload`, commit 9e94643 |
@@ -47,7 +50,7 @@ route of the third route of R021 left 23,751 markers after its first pass and wa
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 20, lane 30 and 19 | `signoff --only mutants`, commit 3c852d3; lane also R007 |
 | SLVT share | at most 35% of cells | lane 0.2% (routed, R015), top 0.8% (routed, R008) | R015, R008 |
 | static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane VDD 0.40%, VSS 0.41% (sign-off, R020; 0.528% at a clock root on a row stub in R015 and R018, moved to a strap in R019); top 9.68% VDD and 38.5% VSS at sign-off on its first routed pass (with VDD-to-VSS shorts), 1.61% and 1.64% on the new grid in analyze_power_grid on the placed top | R020, R008, R016 |
-| kit update ECO | at most 10% of cells changed | lane 9.45% (2,352 of 24,898) on R023's final database, whose route stalled at 514 markers (R025); 9.24% before its route on R007's database (R014); top's replacement plan 9.90%; no ECO database routed clean | R025, R014 |
+| kit update ECO | at most 10% of cells changed | lane 9.35% (2,328 of 24,898) on the frozen lane, routed to one router marker, no banned cell, +35.1 ps setup at SS and +11.5 ps hold at FF on the flow's extraction with the updated rules (R028); 9.45% on R023's database, whose route stalled at 514 markers (R025); top's replacement plan 9.90%, not run | R028, R025 |
 
 ## What is closed and what is open
 
@@ -89,22 +92,29 @@ incremental update alike (R024): the iteration count is not the cause. That row 
 hold one M4 and one M6 track fewer than their neighbours, since neither pitch divides the gcell, and no grid origin
 keeps such a row out of the strip's upper band; the next step is a detailed route judged on its markers in that
 row. Over the rebuilt lane's final views the global route meets timing (setup +9.5 ps at SS, hold +8.9 ps at FF)
-with two gcells one track over, both in such rows (R026). The top has not been routed in detail from R022's, R024's
-or R026's route; the first pass of a detailed route of
-R021's route took 62 minutes on seven threads and left 23,751 markers. The independent review of the floorplan and
+with two gcells one track over, both in such rows (R026). That global route routes in detail in 9,251 s on eight
+threads to 10 markers after five passes (24,874, 6,490, 4,977, 186, 10), none within a gcell of the two gcells over
+capacity (R027). Its repair stage first read the route's SPEF without the clock trunk's parasitics (a net named like
+the buffer that drives it, which OpenSTA reads as that buffer's pin) and stopped on cells that its setup repair had
+widened; both are fixed in the flow (commit 889d269), and on the complete extraction the routed top reads -96.0 ps
+of setup at SS (long broadcasts into the far lanes, the NoC request path) and -15.1 ps of hold at FF before
+repair. The lane's memory tree has such nets too: its repair stage (R020) read its route's SPEF without their
+parasitics, while its final stage and views did not. The lane's stamps of its repair and final stages were written
+again by hand for this flow change (recorded in R027), so its signed-off database stays as built; a clean build at
+this commit runs the lane's repair stage on the complete SPEF, which has not been run. The independent review of the floorplan and
 trunk (doc/design_review.rst, F1 to F9) has F1, F4, F6, F8 and F9 answered at the tree stage, F3 partly, F2
 (overflow after repair) open, and F5 and F7 (routed slew, routed IR drop) waiting for a routed top.
 
-Open: the top's detailed route, its repair stage and a routed sign-off run, over the lane's final views of R020;
+Open: the top's repair stage on its detailed route (running at the landing), its final stage and a routed sign-off
+run, over the lane's final views of R020;
 the scan feedthrough to the far lanes, whose wire took 592 ps against a 400 ps budget on one route (R021); the
 project's own checks (flat timing, scan shift, four-state reset, targets) on both routed levels; the kit-update
-ECO's routed databases on both levels. The lane's ECO on its signed-off database changes 9.45% of its cells and
-meets timing on the flow's extraction with the updated rules (+41.4 ps setup at SS, +7.6 ps hold at FF), but its
-route stalled at 514 M1 and M2 markers (R025): the nets that kept their frozen wires could not be moved by the
-router, and the ECO's incremental global route had run over an empty grid. The ECO now opens every net whose M1 or
-M2 wire lies over a changed cell, runs a full global route first and routes to the repair stage's last iteration
-(R025); that route has not yet completed on the frozen lane, and no ECO configuration has been signed off; the
-hand-off views, which `make handoff` builds only after the ECO. Three mutants survive the bench, for reasons given in doc/plan.rst. Every open item stands in
+the top's kit-update ECO. The lane's ECO on its frozen database (R028) opens every net whose M1 or M2 wire lies
+over a changed cell and every net of the clock tree's non-default rule, whose kept wires had stalled the route at
+400 markers against the rails; it routes to one marker (M2 spacing of a tree net to VDD under the tree's own
+rule), changes 9.35% of the cells, leaves no banned cell and meets timing on the flow's extraction with the updated
+rules (+35.1 ps setup at SS, +11.5 ps hold at FF); its sign-off run under `signoff/pfu_lane_eco.toml` had not ended
+at the landing. Open as well: the hand-off views, which `make handoff` builds only after the ECO of both levels. Three mutants survive the bench, for reasons given in doc/plan.rst. Every open item stands in
 [signoff/pending](signoff/pending) with its reason.
 
 ## Using the repository
