@@ -177,7 +177,8 @@ the old kit. Under the updated kit they come from the flow's extraction with the
      - +222.0
      - +25.4
      - +11.5
-     - R028, final stage's flow extraction with the updated rules; its sign-off run had not ended at the landing
+     - R028, final stage's flow extraction with the updated rules (sign-off under ``signoff/pfu_lane_eco.toml``: setup
+       +33.3 at SS, hold +25.4 at SS and +11.5 at FF; fails on 129 pins over the slew limit, not signed off)
    * - ``obelisk_pfu``, frozen, old kit
      - -425.9
      - +167.8

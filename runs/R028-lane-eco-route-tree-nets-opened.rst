@@ -85,4 +85,32 @@ The ECO database's layout (``build/eco/pfu_lane/final/build/pfu_lane/6_final.png
 
 .. image:: img/R028_pfu_lane_eco_final.png
 
-SIGNOFF_ECO_LANE
+Sign-off
+--------
+
+``make signoff-eco-lane ECO_THREADS=6`` (the ECO's views, one corner a session, then ``signoff run
+signoff/pfu_lane_eco.toml -D frozen=build/pfu_lane``) from 06:41 to 07:07::
+
+    PASS  placement    4 of 4 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 129 pins over; worst _23226_/A2 0.4555 ns (at most 0.32), _23219_/B1 0.4553 ns (at most 0.32)
+            fail slew/func/TT: 61 pins over; worst _23226_/A2 0.4176 ns (at most 0.32), _23219_/B1 0.4175 ns (at most 0.32)
+            fail slew/func/FF: 60 pins over; worst _23226_/A2 0.4043 ns (at most 0.32), _23219_/B1 0.4041 ns (at most 0.32)
+    PASS  goals        2 of 2 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for pfu_lane_eco: run once with --record, and commit it
+    figures: ... setup_slack_ns=0.033346 hold_slack_ns=0.011455 ... eco_changed_fraction=0.093501
+    SIGNOFF FAIL pfu_lane_eco (not signed off): 28 passed; failed: electrical, record; not applicable: antenna,
+    rebuilt, levels, faults
+
+Routing, DRC, LVS, frozen (pins, pin order, outline, clock tree), timing (setup +33.3 ps, hold +11.5 ps), the change
+goal and the IR drop pass: the router's one marker under the tree's own spacing rule is no kit rule. The slew misses
+are new with the route: the ECO's repair at placement left no pin over the limit on its estimate
+(``reports/eco_1_placed.drv.txt`` is empty), and the route's extraction shows 129 (``reports/eco_2_routed.drv.txt``,
+the same list as the final stage's), on nets whose route the ECO opened (``eco_helper_*`` replacement cells and
+their neighbours among them). The ECO repairs no slew after its route; that is the next change (a driver upsized
+after the route, as the flow's repair stage does, with its nets routed again, or a slew margin on the repair at
+placement). Listed in ``signoff/pending`` as ``pfu_lane_eco:electrical``. The record item asks for a run with
+``--record``, which was started after this run.

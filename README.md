@@ -50,7 +50,7 @@ routes in detail to 10 markers after five passes (R027); on that route's extract
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 20, lane 30 and 19 | `signoff --only mutants`, commit 3c852d3; lane also R007 |
 | SLVT share | at most 35% of cells | lane 0.2% (routed, R015), top 0.8% (routed, R008) | R015, R008 |
 | static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane VDD 0.40%, VSS 0.41% (sign-off, R020; 0.528% at a clock root on a row stub in R015 and R018, moved to a strap in R019); top 9.68% VDD and 38.5% VSS at sign-off on its first routed pass (with VDD-to-VSS shorts), 1.61% and 1.64% on the new grid in analyze_power_grid on the placed top | R020, R008, R016 |
-| kit update ECO | at most 10% of cells changed | lane 9.35% (2,328 of 24,898) on the frozen lane, routed to one router marker, no banned cell, +35.1 ps setup at SS and +11.5 ps hold at FF on the flow's extraction with the updated rules (R028); 9.45% on R023's database, whose route stalled at 514 markers (R025); top's replacement plan 9.90%, not run | R028, R025 |
+| kit update ECO | at most 10% of cells changed | lane 9.35% (2,328 of 24,898) on the frozen lane, routed to one router marker, no banned cell, sign-off setup +33.3 ps and hold +11.5 ps, 129 pins over the slew limit (R028, not signed off); 9.45% on R023's database, whose route stalled at 514 markers (R025); top's replacement plan 9.90%, not run | R028, R025 |
 
 ## What is closed and what is open
 
@@ -113,8 +113,11 @@ the top's kit-update ECO. The lane's ECO on its frozen database (R028) opens eve
 over a changed cell and every net of the clock tree's non-default rule, whose kept wires had stalled the route at
 400 markers against the rails; it routes to one marker (M2 spacing of a tree net to VDD under the tree's own
 rule), changes 9.35% of the cells, leaves no banned cell and meets timing on the flow's extraction with the updated
-rules (+35.1 ps setup at SS, +11.5 ps hold at FF); its sign-off run under `signoff/pfu_lane_eco.toml` had not ended
-at the landing. Open as well: the hand-off views, which `make handoff` builds only after the ECO of both levels. Three mutants survive the bench, for reasons given in doc/plan.rst. Every open item stands in
+rules (+35.1 ps setup at SS, +11.5 ps hold at FF). Its sign-off run under `signoff/pfu_lane_eco.toml` passes 28
+checks, routing, DRC, LVS, frozen, timing (setup +33.3 ps, hold +11.5 ps) and IR drop (0.41%) among them, and fails
+electrical (129 pins over the 320 ps slew limit at SS, worst 455.5 ps: the route lengthened nets that the ECO's repair
+at placement had met, and the ECO repairs no slew after its route yet) and record (no row yet in `runs/signoff.csv`):
+**the lane's ECO is not signed off** (R028). Open as well: the hand-off views, which `make handoff` builds only after the ECO of both levels. Three mutants survive the bench, for reasons given in doc/plan.rst. Every open item stands in
 [signoff/pending](signoff/pending) with its reason.
 
 ## Using the repository
