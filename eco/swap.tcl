@@ -1,7 +1,8 @@
 source eco/common.tcl
 
 # The routed ECO with the threshold-voltage swaps of eco/polish.tcl. The session reads the database alone, so that no
-# router follows the swaps and every wire stays.
+# router follows the swaps and every wire stays. The database goes to the final folder as the route stage's, for the
+# flow's repair stage (mk/eco.mk).
 read_db $out/eco_routed.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -20,5 +21,5 @@ close $stream
 
 set level $::env(LEVEL)
 file mkdir $out/final/build/$level
-write_db $out/final/build/$level/5_3_fix.odb
+write_db $out/final/build/$level/5_2_route.odb
 puts "eco swap: $swaps instances swapped ([elapsed])"

@@ -78,9 +78,26 @@ $$($(1)_ECO_DIR)/vt_swaps.txt: $$($(1)_ECO_DIR)/eco_routed.odb eco/polish.tcl ec
 	$$($(1)_ECO_OPENROAD) eco/polish.tcl > $$($(1)_ECO_DIR)/logs/polish.log 2>&1 \
 	  || (tail -30 $$($(1)_ECO_DIR)/logs/polish.log; exit 1)
 
-$$($(1)_ECO_FINAL)/5_3_fix.odb: $$($(1)_ECO_DIR)/vt_swaps.txt eco/swap.tcl
+$$($(1)_ECO_FINAL)/5_2_route.odb: $$($(1)_ECO_DIR)/vt_swaps.txt eco/swap.tcl
 	$$($(1)_ECO_OPENROAD) eco/swap.tcl > $$($(1)_ECO_DIR)/logs/swap.log 2>&1 \
 	  || (tail -30 $$($(1)_ECO_DIR)/logs/swap.log; exit 1)
+
+# REPAIR STAGE
+# The ECO's route lengthened nets that its repair at placement had met: the lane's first ECO database held 129 pins
+# over the slew limit at SS, and its repair had left none on the placement's estimate (runs/R028). The flow's own
+# repair stage (flow/fix.tcl) runs on the routed ECO in the final folder, with the updated kit: the route's
+# extraction with the updated rules, the ECO route's markers as its marker list, then setup swaps, a stronger SLVT
+# driver for each pin over the slew limit, hold buffers, and the route of what it touched.
+$$($(1)_ECO_FINAL)/5_2_route.spef: $$($(1)_ECO_FINAL)/5_2_route.odb flow/extract.tcl flow/names.tcl
+	$$(call eco_tree,$$($(1)_ECO_DIR)/final,$(1))
+	cd $$($(1)_ECO_DIR)/final && STAGE=5_2_route $$($(1)_ECO_OPENROAD) flow/extract.tcl \
+	  > build/$(1)/logs/5_2_route.extract.log 2>&1 || (tail -30 build/$(1)/logs/5_2_route.extract.log; exit 1)
+
+$$($(1)_ECO_FINAL)/5_3_fix.odb: $$($(1)_ECO_FINAL)/5_2_route.spef flow/fix.tcl flow/names.tcl flow/fix_loop.sh \
+  flow/route_stop.tcl $(wildcard flow/$(1)/fix_unwire.txt)
+	cp $$($(1)_ECO_DIR)/reports/eco_route.drc.rpt $$($(1)_ECO_FINAL)/reports/5_2_route.drc.rpt
+	cd $$($(1)_ECO_DIR)/final && flow/fix_loop.sh build/$(1)/logs/5_3_fix.log build/$(1)/5_3_fix.unwire \
+	  env $$($(1)_ECO_OPENROAD) flow/fix.tcl
 
 $(addprefix $$($(1)_ECO_FINAL)/6_final.,odb def v spef gds) &: $$($(1)_ECO_FINAL)/5_3_fix.odb flow/finish.tcl \
   flow/stream_gds.py flow/layout_image.py $(5)

@@ -114,3 +114,23 @@ their neighbours among them). The ECO repairs no slew after its route; that is t
 after the route, as the flow's repair stage does, with its nets routed again, or a slew margin on the repair at
 placement). Listed in ``signoff/pending`` as ``pfu_lane_eco:electrical``. The record item asks for a run with
 ``--record``, which was started after this run.
+
+Repair stage on the ECO (started)
+---------------------------------
+
+The ECO now runs the flow's repair stage on its routed database in the final folder (``mk/eco.mk``: the swapped
+database as ``5_2_route.odb``, ``flow/extract.tcl`` with the updated rules, ``flow/fix.tcl``). ``make eco-lane
+ECO_THREADS=4`` from 07:11 (``build/eco/pfu_lane/final/build/pfu_lane/logs/5_3_fix.log.1``)::
+
+    fix: 0 nets renamed apart from instances of the same name
+    fix: 1 nets in the detailed route's markers
+    fix: _20610_ INVx4_ASAP7_75t_R to INVx5_ASAP7_75t_SL for the slew at _23226_/A2
+    ... 16 drivers to the next larger drive in SLVT
+    fix: slew still over the limit at place4889/A        (59 pins still over on the flow's extraction)
+    fix: 0 cells widened by the setup repair
+    fix: 0 hold buffers, 16 cells resized
+    fix: 715 nets routed again
+
+So one step to the next larger drive leaves 59 of the pins over the limit on the flow's extraction: the nets need
+more than one step of drive, or a buffer. The stage's route had not ended when this record was written; its outcome
+is not in this record.
