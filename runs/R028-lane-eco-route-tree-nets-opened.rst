@@ -113,7 +113,14 @@ the same list as the final stage's), on nets whose route the ECO opened (``eco_h
 their neighbours among them). The ECO repairs no slew after its route; that is the next change (a driver upsized
 after the route, as the flow's repair stage does, with its nets routed again, or a slew margin on the repair at
 placement). Listed in ``signoff/pending`` as ``pfu_lane_eco:electrical``. The record item asks for a run with
-``--record``, which was started after this run.
+``--record``: ``signoff run signoff/pfu_lane_eco.toml -D frozen=build/pfu_lane -j 6 --record`` from 07:08 to 07:34 on
+the same database wrote 19 figures to ``runs/signoff.csv`` (committed) and ended::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 129 pins over; worst _23226_/A2 0.4555 ns (at most 0.32), _23219_/B1 0.4553 ns (at most 0.32)
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pfu_lane_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt,
+    levels, faults, record
 
 Repair stage on the ECO (started)
 ---------------------------------

@@ -411,7 +411,7 @@ area is standard-cell area in um2.
    * - R028
      - 9493660
      - pfu_lane
-     - kit-update ECO on the frozen lane with the tree's nets routed again: route to 1 marker, 58 swaps, final stage; sign-off: 28 checks pass, electrical (129 slew pins) and record fail
+     - kit-update ECO on the frozen lane with the tree's nets routed again: route to 1 marker, 58 swaps, final stage; sign-off: 28 checks pass, electrical fails (129 slew pins); figures recorded by a second run
      - +35.1
      - 0
      - +11.5 (FF)

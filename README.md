@@ -116,8 +116,10 @@ rule), changes 9.35% of the cells, leaves no banned cell and meets timing on the
 rules (+35.1 ps setup at SS, +11.5 ps hold at FF). Its sign-off run under `signoff/pfu_lane_eco.toml` passes 28
 checks, routing, DRC, LVS, frozen, timing (setup +33.3 ps, hold +11.5 ps) and IR drop (0.41%) among them, and fails
 electrical (129 pins over the 320 ps slew limit at SS, worst 455.5 ps: the route lengthened nets that the ECO's repair
-at placement had met, and the ECO repairs no slew after its route yet) and record (no row yet in `runs/signoff.csv`):
-**the lane's ECO is not signed off** (R028). Open as well: the hand-off views, which `make handoff` builds only after the ECO of both levels. Three mutants survive the bench, for reasons given in doc/plan.rst. Every open item stands in
+at placement had met); its figures are recorded in `runs/signoff.csv` by a second run with `--record`, which fails
+on electrical alone: **the lane's ECO is not signed off** (R028). The ECO now runs the flow's repair stage on its
+routed database for these misses (commit 81bf823); on the lane it sized 16 drivers up one step and left 59 pins over
+on the flow's extraction, and its route had not ended at the landing. Open as well: the hand-off views, which `make handoff` builds only after the ECO of both levels. Three mutants survive the bench, for reasons given in doc/plan.rst. Every open item stands in
 [signoff/pending](signoff/pending) with its reason.
 
 ## Using the repository
