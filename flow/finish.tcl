@@ -2,7 +2,10 @@ source flow/load.tcl
 source flow/backend.tcl
 
 set ::clock_tree_built 1
-load_stage $out/5_3_fix.odb
+# The final stage reads the level's last routed stage: the closure stage (flow/close.tcl) where make names one in
+# FINISH_FROM, else the repair stage.
+set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_3_fix"}]
+load_stage $out/$finish_from.odb
 apply_flow_constraints
 set start [clock seconds]
 

@@ -61,12 +61,12 @@ build/$(1)/5_3_fix.stamp: FORCE build/$(1)/5_2_route.odb build/$(1)/5_2_route.sp
 build/$(1)/5_3_fix.odb: build/$(1)/5_3_fix.stamp
 	flow/fix_loop.sh build/$(1)/logs/5_3_fix.log build/$(1)/5_3_fix.unwire env $$($(1)_ROUTE) flow/fix.tcl
 
-build/$(1)/6_final.stamp: FORCE build/$(1)/5_3_fix.odb flow/finish.tcl flow/names.tcl flow/stream_gds.py flow/layout_image.py \
+build/$(1)/6_final.stamp: FORCE build/$(1)/$$($(1)_FINISH_FROM).odb flow/finish.tcl flow/names.tcl flow/stream_gds.py flow/layout_image.py \
   $$$$($(1)_BACKEND_INPUTS) $$$$($(1)_BLOCK_VIEWS) $(4)
 	@flow/stamp.sh $$@ $$(filter-out FORCE,$$^)
 
 build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_final.def build/$(1)/6_final.spef &: build/$(1)/6_final.stamp
-	$$($(1)_BACKEND) flow/finish.tcl > build/$(1)/logs/6_final.log 2>&1 || (tail -30 build/$(1)/logs/6_final.log; exit 1)
+	FINISH_FROM=$$($(1)_FINISH_FROM) $$($(1)_BACKEND) flow/finish.tcl > build/$(1)/logs/6_final.log 2>&1 || (tail -30 build/$(1)/logs/6_final.log; exit 1)
 
 .PHONY: cts-$(2) grt-$(2) route-$(2) fix-$(2) final-$(2)
 cts-$(2): build/$(1)/4_cts.odb
@@ -76,8 +76,30 @@ fix-$(2): build/$(1)/5_3_fix.odb
 final-$(2): build/$(1)/6_final.gds
 endef
 
+# The stage that the final stage reads: the top has a closure stage after its repair stage, the lane none.
+pfu_lane_FINISH_FROM := 5_3_fix
+obelisk_pfu_FINISH_FROM := 5_4_close
+
 $(eval $(call backend_rules,pfu_lane,lane,$(LANE_THREADS),))
 $(eval $(call backend_rules,obelisk_pfu,top,$(TOP_THREADS),build/pfu_lane/6_final.gds))
+
+# CLOSURE STAGE OF THE TOP
+# The last misses after the repair stage are fixed by a scripted ECO on the routed database (flow/close.tcl): its
+# edits and their route, the route's extraction in a session of its own, then threshold-voltage swaps for setup.
+build/obelisk_pfu/5_4_close.stamp: FORCE build/obelisk_pfu/5_3_fix.odb flow/close.tcl flow/extract.tcl flow/names.tcl \
+  flow/fix_loop.sh flow/route_stop.tcl $$(obelisk_pfu_BACKEND_INPUTS) $$(obelisk_pfu_BLOCK_VIEWS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+build/obelisk_pfu/5_4_close.odb: build/obelisk_pfu/5_4_close.stamp
+	flow/fix_loop.sh build/obelisk_pfu/logs/5_4_close_route.log build/obelisk_pfu/5_4_close.unwire \
+	  env CLOSE_STEP=route CLOSE_FROM=5_3_fix $(obelisk_pfu_ROUTE) flow/close.tcl
+	STAGE=5_4_close_route $(obelisk_pfu_BACKEND) flow/extract.tcl > build/obelisk_pfu/logs/5_4_close_route.extract.log 2>&1 \
+	  || (tail -30 build/obelisk_pfu/logs/5_4_close_route.extract.log; exit 1)
+	CLOSE_STEP=swap CLOSE_FROM=5_3_fix $(obelisk_pfu_BACKEND) flow/close.tcl > build/obelisk_pfu/logs/5_4_close.log 2>&1 \
+	  || (tail -30 build/obelisk_pfu/logs/5_4_close.log; exit 1)
+
+.PHONY: close-top
+close-top: build/obelisk_pfu/5_4_close.odb
 
 # SIGN-OFF
 # Both levels to GDS, the lane first with its final views, then the sign-off runs and the project's checks. The top

@@ -82,27 +82,32 @@ $$($(1)_ECO_FINAL)/5_2_route.odb: $$($(1)_ECO_DIR)/vt_swaps.txt eco/swap.tcl
 	$$($(1)_ECO_OPENROAD) eco/swap.tcl > $$($(1)_ECO_DIR)/logs/swap.log 2>&1 \
 	  || (tail -30 $$($(1)_ECO_DIR)/logs/swap.log; exit 1)
 
-# REPAIR STAGE
+# CLOSURE STAGE
 # The ECO's route lengthened nets that its repair at placement had met: the lane's first ECO database held 129 pins
-# over the slew limit at SS, and its repair had left none on the placement's estimate (runs/R028). The flow's own
-# repair stage (flow/fix.tcl) runs on the routed ECO in the final folder, with the updated kit: the route's
-# extraction with the updated rules, the ECO route's markers as its marker list, then setup swaps, a stronger SLVT
-# driver for each pin over the slew limit, hold buffers, and the route of what it touched.
+# over the slew limit at SS, and its repair had left none on the placement's estimate (runs/R028). The flow's repair
+# stage (flow/fix.tcl), run there first, took one drive step a pin and left 59 pins over on the route's extraction,
+# and its route of 715 nets had not converged after three passes (runs/R029). The flow's closure stage
+# (flow/close.tcl) runs instead on the routed ECO in the final folder, with the updated kit: the route's extraction
+# with the updated rules, a drive or a buffer for each net over the slew limit, delay cells at hold misses and the
+# route of what it touched, the extraction of that route, then threshold-voltage swaps for setup.
 $$($(1)_ECO_FINAL)/5_2_route.spef: $$($(1)_ECO_FINAL)/5_2_route.odb flow/extract.tcl flow/names.tcl
 	$$(call eco_tree,$$($(1)_ECO_DIR)/final,$(1))
 	cd $$($(1)_ECO_DIR)/final && STAGE=5_2_route $$($(1)_ECO_OPENROAD) flow/extract.tcl \
 	  > build/$(1)/logs/5_2_route.extract.log 2>&1 || (tail -30 build/$(1)/logs/5_2_route.extract.log; exit 1)
 
-$$($(1)_ECO_FINAL)/5_3_fix.odb: $$($(1)_ECO_FINAL)/5_2_route.spef flow/fix.tcl flow/names.tcl flow/fix_loop.sh \
-  flow/route_stop.tcl $(wildcard flow/$(1)/fix_unwire.txt)
-	cp $$($(1)_ECO_DIR)/reports/eco_route.drc.rpt $$($(1)_ECO_FINAL)/reports/5_2_route.drc.rpt
-	cd $$($(1)_ECO_DIR)/final && flow/fix_loop.sh build/$(1)/logs/5_3_fix.log build/$(1)/5_3_fix.unwire \
-	  env $$($(1)_ECO_OPENROAD) flow/fix.tcl
+$$($(1)_ECO_FINAL)/5_4_close.odb: $$($(1)_ECO_FINAL)/5_2_route.spef flow/close.tcl flow/extract.tcl flow/names.tcl \
+  flow/fix_loop.sh flow/route_stop.tcl
+	cd $$($(1)_ECO_DIR)/final && flow/fix_loop.sh build/$(1)/logs/5_4_close_route.log build/$(1)/5_4_close.unwire \
+	  env CLOSE_STEP=route CLOSE_FROM=5_2_route $$($(1)_ECO_OPENROAD) flow/close.tcl
+	cd $$($(1)_ECO_DIR)/final && STAGE=5_4_close_route $$($(1)_ECO_OPENROAD) flow/extract.tcl \
+	  > build/$(1)/logs/5_4_close_route.extract.log 2>&1 || (tail -30 build/$(1)/logs/5_4_close_route.extract.log; exit 1)
+	cd $$($(1)_ECO_DIR)/final && CLOSE_STEP=swap CLOSE_FROM=5_2_route $$($(1)_ECO_OPENROAD) flow/close.tcl \
+	  > build/$(1)/logs/5_4_close.log 2>&1 || (tail -30 build/$(1)/logs/5_4_close.log; exit 1)
 
-$(addprefix $$($(1)_ECO_FINAL)/6_final.,odb def v spef gds) &: $$($(1)_ECO_FINAL)/5_3_fix.odb flow/finish.tcl \
+$(addprefix $$($(1)_ECO_FINAL)/6_final.,odb def v spef gds) &: $$($(1)_ECO_FINAL)/5_4_close.odb flow/finish.tcl \
   flow/stream_gds.py flow/layout_image.py $(5)
 	$$(call eco_tree,$$($(1)_ECO_DIR)/final,$(1))
-	cd $$($(1)_ECO_DIR)/final && $$($(1)_ECO_OPENROAD) flow/finish.tcl > build/$(1)/logs/6_final.log 2>&1 \
+	cd $$($(1)_ECO_DIR)/final && FINISH_FROM=5_4_close $$($(1)_ECO_OPENROAD) flow/finish.tcl > build/$(1)/logs/6_final.log 2>&1 \
 	  || (tail -30 build/$(1)/logs/6_final.log; exit 1)
 
 # RECORD
