@@ -266,7 +266,9 @@ found sound. The findings below are open until the run named in "covered by" sho
      - moderate
      - A tighter slew target for the tree, judged on routed parasitics
      - a routed top
-     - open: 47.9 ps at TT at the tree stage on R021's placement (placement parasitics); no routed top yet
+     - open: 47.9 ps at TT at the tree stage on R021's placement (placement parasitics); on the routed top's
+       sign-off 215.0 ps at TT on 24 of 6,860 pins, all behind one leaf of the request clock that stands 110 um from
+       its registers (runs/R029); the closure stage moves that leaf to its registers (``flow/close.tcl``)
    * - F6
      - ``aclk`` is matched at SS only and ends 14.1 ps late at the crossing registers; R008's miss was hold at FF.
      - moderate
@@ -282,7 +284,8 @@ found sound. The findings below are open until the run named in "covered by" sho
      - moderate
      - Drop per layer from the voltage map, sign-off's ``ir``, a shorts check
      - sign-off on a routed top
-     - open
+     - answered: sign-off's ``ir`` on the routed top reads VDD 0.477% and VSS 0.544% against 2.0%, and LVS finds
+       no short (runs/R029). The drop per layer from the voltage map was not taken
    * - F8
      - doc/integration.rst gives neither the clock latency at the ``clk`` pin (about 715 ps at SS) nor its swing over
        the corners.
