@@ -70,11 +70,14 @@ is given by one variable, ``ECO_LANE_START`` and ``ECO_TOP_START`` (a folder hol
        wiring. The swaps are found in one session and made on the routed database in another without the global
        router, which would either crash on a swap or take the wires off the swapped cells' nets. The swapped database
        goes to the final folder as its ``5_2_route.odb``
-   * - ``flow/extract.tcl``, ``flow/fix.tcl``
-     - the flow's repair stage on the routed ECO, in the final folder, with the updated kit: the route's extraction
-       with the updated rules, the ECO route's markers as its marker list, setup swaps, a stronger SLVT driver for
-       each pin over the slew limit, hold buffers and the route of what it touched. The ECO's route had lengthened
-       nets that its repair at placement had met: 129 pins over the slew limit at SS at sign-off (R028)
+   * - ``flow/extract.tcl``, ``flow/close.tcl``
+     - the flow's closure stage on the routed ECO, in the final folder, with the updated kit: the route's extraction
+       with the updated rules, delay cells at hold misses, for each net over the slew limit the smallest larger SLVT
+       drive that meets it with 10% to spare or else a repeater outside the macros, the route of what it touched,
+       that route's extraction, and threshold-voltage swaps for setup. The ECO's route had lengthened nets that its
+       repair at placement had met: 129 pins over the slew limit at SS at sign-off (R028). The flow's repair stage
+       (``flow/fix.tcl``), run there first, took one drive step a pin, left 59 pins over on the flow's extraction,
+       and its route of 715 nets had not converged after three passes (R029)
    * - ``flow/finish.tcl``
      - the flow's final stage: fill, netlist, extraction with the updated rules, GDS
    * - record

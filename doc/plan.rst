@@ -434,6 +434,16 @@ drive of its function in SLVT (the SLVT twin of its own footprint met the limit 
 R019), and moves the memories' clock root, where it ends up on a row stub past the row's last M5 strap, to that
 strap (R019: VSS drop 0.528% to 0.41%).
 
+The top has a closure stage after its repair stage (``5_4_close``, ``flow/close.tcl``), for the misses that the
+repair's single drive step and its hold repair leave on the routed database (R029): a delay cell before each hold
+miss alone; for each slew pin the smallest larger SLVT drive that meets the limit with 10% to spare on the route's
+own extraction, else a repeater at the first point from halfway along the net that lies outside the lanes, else the
+drive with the least slew; a clock leaf whose registers lie over 80 um from it moves to their centre and hangs from
+the nearer buffer of the level above in its own tree; then the route of what it touched, that route's extraction,
+and threshold-voltage swaps for setup, which keep every footprint. A broadcast bit whose whole path from the strip
+to a northern lane's pin lies over the southern lane has no place for a repeater; its slew rests on its driver and
+its layer.
+
 The top repairs after the global route in a session of its own, on the route's parasitics, and routes every net
 again; a second round then repairs on that route in the router's incremental mode, which routes again only the nets
 that it touched (R022: setup +7.9 ps at SS, hold +9.8 ps at FF at global route). A full route after each round had

@@ -418,3 +418,23 @@ area is standard-cell area in um2.
      - 
      - 1 router marker (the tree's spacing rule)
      - 2,328 of 24,898 cells changed (9.35%)
+   * - R029
+     - 889d269
+     - obelisk_pfu
+     - repair stage on R027's route (10,360 nets routed again: 39,326 to 0 markers in nine passes), final stage, whole sign-off run: 17 checks pass, routing, DRC, LVS, IR and equivalence met; slack, clocks, electrical fail
+     - -2.95 (sign-off)
+     - -2.95
+     - -15.3 (FF, 3 endpoints)
+     - two single tracks (R026)
+     - 0 router markers, sign-off DRC clean
+     - 39,461 cells
+   * - R029
+     - 9955ecd
+     - pfu_lane
+     - whole sign-off run on R025's rebuilt GDS: SIGNOFF PASS, 28 checks, figures as R020's
+     - +36.3 (sign-off)
+     - 0
+     - +9.8
+     - 
+     - clean
+     - 24,898 cells
