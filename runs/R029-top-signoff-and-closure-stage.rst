@@ -161,13 +161,54 @@ The lane's kit-update ECO runs the same stage in place of the repair stage (``mk
 the top's: 16 drivers sized up, 9 repeaters, no hold cell and no clock leaf moved, 25 cells changed and 1,180 nets
 routed again (``build/eco/pfu_lane/final/build/pfu_lane/logs/5_4_close_route.log``).
 
-Route of the closure stage::
+Route of the closure stage on the top (eight threads; ``logs/5_4_close_route.log``)::
 
-    top (8 threads)    pass 1: 20,852 markers in 00:51:45
-    lane ECO (4)       pass 1:  5,834 markers
+    pass   markers   elapsed
+    1       20,852   00:51:45
+    2          984   00:43:05
+    3          471   00:07:34
+    4           22   00:03:41
+    5            2   00:02:37
+    6            2   00:00:54
+    7            0   00:01:21
+    close: 0 router violations, 0 antenna violations
+    close: 6932 s
 
-Both routes were still running at this commit; the stage's timing, its final stage and the sign-off runs of the top
-and of the lane's ECO come after it.
+The route's extraction (``flow/extract.tcl`` on ``5_4_close_route.odb``), then the swap step's first lines
+(``logs/5_4_close.log``)::
+
+    close: routed slow setup -87.0 hold 16.5
+    close: routed fast setup 205.1 hold -19.4
+    [INFO RSZ-0094] Found 21 endpoints with setup violations.
+
+A probe on that database with that extraction (``report_checks``, ``report_check_types``)::
+
+                                  repair stage (5_3_fix)        closure route (5_4_close_route)
+    setup WNS at SS               -3.0 ps, 1 endpoint           -87.0 ps: noc_req_addr[14] -87.0, [4] -55.5,
+                                                                [7] -38.2, [1] -31.2, request_slot[0] -28.3
+    hold WNS at FF                -15.3 ps, 3 endpoints         -19.4 ps: u_lane2/fill_data[437], [455] -10.7
+    slew pins over 320 ps at SS   65 (worst 564.6 ps)           14 (worst place29792/A 355.6 ps)
+    noc_req_addr[14]_reg/CLK      1,857.1 ps, slew 214.5 ps     1,793.8 ps, slew 22.0 ps (SS, setup path's
+                                                                capture clock)
+
+So the clock leaf is cured: its registers are clocked 63 ps earlier with a tenth of the slew. Each new miss follows
+from the stage's own order:
+
+* setup: the moved leaf's registers now capture 63 ps earlier through the hold cells that the late leaf had called
+  for (``hold36240``, HB4xp67, 146.5 ps on the path into ``noc_req_addr[14]``); the stage did not revisit them.
+* hold: ``u_lane2/fill_data[437]`` and ``[455]`` were not misses before. The slew step put repeaters on those two
+  broadcast nets (``close_slew`` cells at half the net), which left lane 2's pins on a short branch with less wire
+  delay; the hold step had run before the slew step, on the nets as they were. The three pins that the hold step
+  delayed are no longer among the misses.
+* slew: 14 pins stay over the limit, three of them the broadcast bits over the southern row that the stage listed.
+
+The swap step's threshold-voltage repair was still running at this commit, and the final stage and a sign-off run of
+the closed top come after it. The next round has to put the hold step after the slew and clock steps, size down the
+hold cells on the paths into a moved leaf's registers by their new hold slack, and judge the result on the route's
+extraction again.
+
+The lane's ECO route of the same stage (four threads) went 5,834 and 1,231 markers in its first two passes and was
+still running at this commit.
 
 ``duplicates`` finds ``drive_strength`` and the SLVT master search of ``flow/close.tcl`` again in ``flow/fix.tcl``
 (13 lines, returning a list here and one master there). They are kept apart: moving them to a shared file would

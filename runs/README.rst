@@ -438,3 +438,13 @@ area is standard-cell area in um2.
      - 
      - clean
      - 24,898 cells
+   * - R029
+     - 4099e9d
+     - obelisk_pfu
+     - closure stage, first round, on the repaired route: 3 delay cells, 42 drives up, 22 repeaters, one clock leaf moved to its registers (63 ps earlier, 22 ps slew), 3,317 nets routed again to 0 markers in seven passes (6,932 s); flow extraction before its swaps; 14 slew pins
+     - -87.0
+     - 
+     - -19.4 (FF, new misses at two lane-2 inputs)
+     - 
+     - 0 router markers
+     - 

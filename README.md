@@ -27,8 +27,12 @@ LVS (R020, again on the rebuilt lane in R029). **The top is not signed off.** It
 route (R029) passes 17 checks and every item of equiv, rtl, structure, macros, routing, DRC, LVS and IR drop (VDD
 0.477%, VSS 0.544%), and fails on one setup endpoint (-2.95 ps at SS), three hold endpoints at lane 2's inputs
 (-15.3 ps at FF), one clock leaf (port skew 74.0 ps against 58.8, clock-pin slew 215 ps at TT against 60) and 65
-pins over the slew limit at SS. A closure stage on the routed database (`5_4_close`, R029) answers each of those
-at its cause; its figures are in R029.
+pins over the slew limit at SS. A closure stage on the routed database (`5_4_close`, R029) routes clean and, on the
+flow's extraction, cures the clock leaf (its registers clocked 63 ps earlier, 22 ps of slew instead of 214.5) and
+takes the slew pins from 65 to 14, but leaves setup at -87.0 ps at SS (the moved leaf's registers still behind the
+hold cells that the late leaf had called for) and hold at -19.4 ps at FF (two lane-2 inputs whose nets its slew
+repeaters split after its hold step): it needs a second round, and its threshold-voltage swaps, final stage and
+sign-off had not run at the last commit.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -97,7 +101,8 @@ that cross the southern row to the northern row's pins and long nets in the stri
 (`flow/close.tcl`, `make close-top`) puts delay cells at the hold misses, takes each slew driver to the smallest
 larger drive that meets the limit with 10% to spare or inserts a repeater outside the lanes, moves the far clock
 leaf to its registers under the nearer branch of its tree, routes what it touched, then swaps threshold voltages for
-setup; R029 gives its figures. Three broadcast bits to the northern row (`u_lane1/fill_data[152]`,
+setup. Its route ends with no marker after seven passes (6,932 s); the results of its first round are above and in
+R029. Three broadcast bits to the northern row (`u_lane1/fill_data[152]`,
 `u_lane5/fill_data[58]`, `u_lane3/fill_slot[1]`) stay over 320 ps on the repair's extraction even with a BUFx24
 driver, since their whole path lies over a lane where no repeater can stand. The independent review of the
 floorplan and trunk (doc/design_review.rst, F1 to F9) has F1, F4, F6, F7, F8 and F9 answered, F3 partly, F2
@@ -109,7 +114,7 @@ and -45.7 ps of hold at FF on the output scan_out[35], where the flat netlist an
 (not yet traced); the targets check passes every item but the IR sum, which it could not read from R029's sign-off
 report.
 
-Open: the closure stage's sign-off run; zero global-route overflow at the top (two single tracks); the top's 25 ps
+Open: the closure stage's second round (hold after slew, hold cells sized down behind a moved leaf) and a sign-off run of the closed top; zero global-route overflow at the top (two single tracks); the top's 25 ps
 setup margin at SS; the scan feedthrough to the far lanes, whose wire took 592 ps against a 400 ps budget on one
 route (R021); the flat-timing misses above; the top's kit-update ECO and the hand-off views, which `make handoff`
 builds only after the ECO of both levels. The lane's ECO on its frozen database (R028) opens every net whose M1 or
