@@ -27,7 +27,7 @@ LVS (R020, again on the rebuilt lane in R029). **The top is not signed off.** It
 route (R029) passes 17 checks and every item of equiv, rtl, structure, macros, routing, DRC, LVS and IR drop (VDD
 0.477%, VSS 0.544%), and fails on one setup endpoint (-2.95 ps at SS), three hold endpoints at lane 2's inputs
 (-15.3 ps at FF), one clock leaf (port skew 74.0 ps against 58.8, clock-pin slew 215 ps at TT against 60) and 65
-pins over the slew limit at SS. A closure stage on the routed database (`5_4_close`, R029) routes clean and, on the
+pins over the slew limit at SS. A closure stage on the routed database (`5_4_close`, flow of commit 4099e9d, R029) routes clean and, on the
 flow's extraction, cures the clock leaf (its registers clocked 63 ps earlier, 22 ps of slew instead of 214.5) and
 takes the slew pins from 65 to 14, but leaves setup at -87.0 ps at SS (the moved leaf's registers still behind the
 hold cells that the late leaf had called for) and hold at -19.4 ps at FF (two lane-2 inputs whose nets its slew
