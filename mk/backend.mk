@@ -84,19 +84,28 @@ $(eval $(call backend_rules,pfu_lane,lane,$(LANE_THREADS),))
 $(eval $(call backend_rules,obelisk_pfu,top,$(TOP_THREADS),build/pfu_lane/6_final.gds))
 
 # CLOSURE STAGE OF THE TOP
-# The last misses after the repair stage are fixed by a scripted ECO on the routed database (flow/close.tcl): its
-# edits and their route, the route's extraction in a session of its own, then threshold-voltage swaps for setup.
+# The last misses after the repair stage are fixed by a scripted ECO on the routed database (flow/close.tcl) in two
+# rounds, each its edits and their route and the route's extraction in a session of its own, then threshold-voltage
+# swaps for setup. The first round puts delay cells at the hold misses, sizes drivers or puts in repeaters for slew,
+# and moves far clock leaves; the second, on the first's route, repairs the slew that is left, sizes down the delay
+# cells that a moved leaf no longer needs, and then repairs hold, so that its edits do not leave hold misses behind.
+CLOSE_ROUND_1 := CLOSE_FROM=5_3_fix CLOSE_TO=5_4_close_route CLOSE_EDITS="hold slew leaf"
+CLOSE_ROUND_2 := CLOSE_FROM=5_4_close_route CLOSE_TO=5_4_close_round2 CLOSE_EDITS="slew leaf trim hold"
 build/obelisk_pfu/5_4_close.stamp: FORCE build/obelisk_pfu/5_3_fix.odb flow/close.tcl flow/extract.tcl flow/names.tcl \
   flow/fix_loop.sh flow/route_stop.tcl $$(obelisk_pfu_BACKEND_INPUTS) $$(obelisk_pfu_BLOCK_VIEWS)
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 build/obelisk_pfu/5_4_close.odb: build/obelisk_pfu/5_4_close.stamp
 	flow/fix_loop.sh build/obelisk_pfu/logs/5_4_close_route.log build/obelisk_pfu/5_4_close.unwire \
-	  env CLOSE_STEP=route CLOSE_FROM=5_3_fix $(obelisk_pfu_ROUTE) flow/close.tcl
+	  env CLOSE_STEP=route $(CLOSE_ROUND_1) $(obelisk_pfu_ROUTE) flow/close.tcl
 	STAGE=5_4_close_route $(obelisk_pfu_BACKEND) flow/extract.tcl > build/obelisk_pfu/logs/5_4_close_route.extract.log 2>&1 \
 	  || (tail -30 build/obelisk_pfu/logs/5_4_close_route.extract.log; exit 1)
-	CLOSE_STEP=swap CLOSE_FROM=5_3_fix $(obelisk_pfu_BACKEND) flow/close.tcl > build/obelisk_pfu/logs/5_4_close.log 2>&1 \
-	  || (tail -30 build/obelisk_pfu/logs/5_4_close.log; exit 1)
+	flow/fix_loop.sh build/obelisk_pfu/logs/5_4_close_round2.log build/obelisk_pfu/5_4_close_round2.unwire \
+	  env CLOSE_STEP=route $(CLOSE_ROUND_2) $(obelisk_pfu_ROUTE) flow/close.tcl
+	STAGE=5_4_close_round2 $(obelisk_pfu_BACKEND) flow/extract.tcl > build/obelisk_pfu/logs/5_4_close_round2.extract.log 2>&1 \
+	  || (tail -30 build/obelisk_pfu/logs/5_4_close_round2.extract.log; exit 1)
+	CLOSE_STEP=swap CLOSE_FROM=5_4_close_round2 CLOSE_ROUTED=5_4_close_round2 $(obelisk_pfu_BACKEND) flow/close.tcl \
+	  > build/obelisk_pfu/logs/5_4_close.log 2>&1 || (tail -30 build/obelisk_pfu/logs/5_4_close.log; exit 1)
 
 .PHONY: close-top
 close-top: build/obelisk_pfu/5_4_close.odb

@@ -60,7 +60,10 @@ flat_timing = env CORNERS="$(1)" SDC=$(2) LANE_SPEF_SLOW=$(3) LANE_SPEF_FAST=$(4
   CLOCK_TREE=$(if $(all_final),1,0) \
   TOP_NETLIST=$(call check_netlist,obelisk_pfu) LANE_NETLIST=$(call check_netlist,pfu_lane) \
   TOP_SPEF_SLOW=$(call check_spef,obelisk_pfu,SS) TOP_SPEF_FAST=$(call check_spef,obelisk_pfu,FF) \
+  LANE_VIEW_SLOW=$(FLAT_LANE_VIEW).slow.lib LANE_VIEW_FAST=$(FLAT_LANE_VIEW).fast.lib \
   scripts/flat_timing.sh
+# The port budgets are set over the lane's final timing views, which sign-off reads (scripts/port_budgets.tcl).
+FLAT_LANE_VIEW = build/pfu_lane/views/6_final/pfu_lane
 LANE_SPEF_SS = $(call check_spef,pfu_lane,SS)
 LANE_SPEF_FF = $(call check_spef,pfu_lane,FF)
 
@@ -127,7 +130,8 @@ CHECK_FAULTS := flat-timing-fault scan-fault reset-x-fault targets-fault
 checks-faults:
 	@status=0; for fault in $(CHECK_FAULTS); do $(MAKE) --no-print-directory $$fault || status=1; done; exit $$status
 
-# Flat timing: a lane SPEF that is missing, one that lacks a loaded net, and a hold uncertainty that no path meets.
+# Flat timing: a lane SPEF that is missing, one that lacks a loaded net, a hold uncertainty that no path meets, and a
+# lane timing view that is missing, over which no port budget can be set.
 FLAT_FAULT_DIR := $(CHECK_FAULT_DIR)/flat_timing
 flat-timing-fault: $(FLAT_INPUTS) | libs
 	@rm -rf $(FLAT_FAULT_DIR) && mkdir -p $(FLAT_FAULT_DIR)/sdc
@@ -142,6 +146,8 @@ flat-timing-fault: $(FLAT_INPUTS) | libs
 	! cmp -s constraints/obelisk_pfu.func.sdc $(FLAT_FAULT_DIR)/sdc/obelisk_pfu.func.sdc
 	$(EXPECT_FAILURE) hold/slow $(FLAT_FAULT_DIR)/hold.log \
 	  $(call flat_timing,slow,$(FLAT_FAULT_DIR)/sdc/obelisk_pfu.func.sdc,$(LANE_SPEF_SS),$(LANE_SPEF_FF),$(FLAT_FAULT_DIR)/hold)
+	$(EXPECT_FAILURE) budgets/slow $(FLAT_FAULT_DIR)/budgets.log \
+	  $(subst $(FLAT_LANE_VIEW).slow.lib,$(FLAT_FAULT_DIR)/no_such.lib,$(call flat_timing,slow,constraints/obelisk_pfu.func.sdc,$(LANE_SPEF_SS),$(LANE_SPEF_FF),$(FLAT_FAULT_DIR)/budgets))
 
 # Scan: a chain list one flop short, a lane netlist with one chain cut, and no shift log.
 SCAN_FAULT_DIR := $(CHECK_FAULT_DIR)/scan

@@ -1,15 +1,5 @@
-set failures {}
-proc item {name passed text} {
-  puts "[expr {$passed ? {pass} : {FAIL}}] $name: $text"
-  if {!$passed} {
-    lappend ::failures $name
-  }
-}
-
-proc finish {} {
-  puts "flat_timing $::env(CORNER): [expr {[llength $::failures] ? "FAIL ([join $::failures {, }])" : {PASS}}]"
-  exit [expr {[llength $::failures] > 0}]
-}
+set check_name flat_timing
+source [file join [file dirname [info script]] check_items.tcl]
 
 foreach name {CORNER CHECKS LIBS TOP TOP_NETLIST TOP_SPEF LANE LANE_NETLIST LANE_SPEF SDC PARASITICS REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
