@@ -440,7 +440,13 @@ miss alone; for each slew pin the smallest larger SLVT drive that meets the limi
 own extraction, else a repeater at the first point from halfway along the net that lies outside the lanes, else the
 drive with the least slew; a clock leaf whose registers lie over 80 um from it moves to their centre and hangs from
 the nearer buffer of the level above in its own tree; then the route of what it touched, that route's extraction,
-and threshold-voltage swaps for setup, which keep every footprint. A broadcast bit whose whole path from the strip
+and threshold-voltage swaps for setup, which keep every footprint. We run it in two rounds (R030). The first
+round's hold step came before its slew and clock steps, whose repeaters then made new hold misses, and the moved leaf
+left the delay cells that the late leaf had called for on paths that now capture 63 ps earlier. So the second round,
+on the first round's route, repairs the slew that is left, sizes each delay cell on a setup path under 30 ps down to
+the least delay that its hold paths allow with 10 ps to spare, and repairs hold last. The swaps are made cell by
+cell along each failing path, since the resizer's swap stopped with a crash in a session without a global route. A
+broadcast bit whose whole path from the strip
 to a northern lane's pin lies over the southern lane has no place for a repeater; its slew rests on its driver and
 its layer.
 
@@ -455,6 +461,14 @@ The scan ports' budget assumed about 400 ps of wire from a port to the farthest 
 ``scan_in[28]`` to ``u_lane7/scan_in[0]`` takes 592 ps through eight repeaters, with most of the top's wire on M2
 to M4, and misses by 53 ps at SS; the incremental repair round met it on its own route (R022), with no margin to
 spare for the detailed route. Keeping the long scan and fill nets on M6 and M7 is open.
+
+The lane's timing views give each input one setup and one hold constraint, taken at the slew of the lane's own
+input driver (14 to 23 ps), while the top brings up to 290 ps to the northern lanes' pins. The lane's inputs start
+with the delay cells of its hold repair, whose delay grows with input slew, so flat timing reads up to 112 ps less
+setup slack at those inputs than sign-off does over the views (R030: ``u_lane7/cfg_base[17]``, +37.1 ps at sign-off
+and -74.6 ps flat). The remedy is a slew budget at the lane's pins, held on both sides: the views written with that
+slew as the largest input transition for setup and the least for hold, and a max_transition on the lane's pins in
+the top's SDC. It needs new views and another closure of the top, and is open.
 
 The first placement of both levels (R002, runs/R002-first-placement.rst) was timed at SS with the scan flops and
 clock gates in place, 5% OCV and 35 ps of setup uncertainty, on estimated parasitics before the clock tree. Both

@@ -91,17 +91,21 @@ $(eval $(call backend_rules,obelisk_pfu,top,$(TOP_THREADS),build/pfu_lane/6_fina
 # cells that a moved leaf no longer needs, and then repairs hold, so that its edits do not leave hold misses behind.
 CLOSE_ROUND_1 := CLOSE_FROM=5_3_fix CLOSE_TO=5_4_close_route CLOSE_EDITS="hold slew leaf"
 CLOSE_ROUND_2 := CLOSE_FROM=5_4_close_route CLOSE_TO=5_4_close_round2 CLOSE_EDITS="slew leaf trim hold"
-build/obelisk_pfu/5_4_close.stamp: FORCE build/obelisk_pfu/5_3_fix.odb flow/close.tcl flow/extract.tcl flow/names.tcl \
+build/obelisk_pfu/5_4_close.stamp: FORCE build/obelisk_pfu/5_3_fix.odb flow/close.tcl flow/close_markers.tcl flow/extract.tcl flow/names.tcl \
   flow/fix_loop.sh flow/route_stop.tcl $$(obelisk_pfu_BACKEND_INPUTS) $$(obelisk_pfu_BLOCK_VIEWS)
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 build/obelisk_pfu/5_4_close.odb: build/obelisk_pfu/5_4_close.stamp
 	flow/fix_loop.sh build/obelisk_pfu/logs/5_4_close_route.log build/obelisk_pfu/5_4_close.unwire \
 	  env CLOSE_STEP=route $(CLOSE_ROUND_1) $(obelisk_pfu_ROUTE) flow/close.tcl
+	CLOSE_TO=5_4_close_route FIX_LOG=build/obelisk_pfu/logs/5_4_close_route.markers.log $(obelisk_pfu_ROUTE) flow/close_markers.tcl \
+	  > build/obelisk_pfu/logs/5_4_close_route.markers.log 2>&1 || (tail -30 build/obelisk_pfu/logs/5_4_close_route.markers.log; exit 1)
 	STAGE=5_4_close_route $(obelisk_pfu_BACKEND) flow/extract.tcl > build/obelisk_pfu/logs/5_4_close_route.extract.log 2>&1 \
 	  || (tail -30 build/obelisk_pfu/logs/5_4_close_route.extract.log; exit 1)
 	flow/fix_loop.sh build/obelisk_pfu/logs/5_4_close_round2.log build/obelisk_pfu/5_4_close_round2.unwire \
 	  env CLOSE_STEP=route $(CLOSE_ROUND_2) $(obelisk_pfu_ROUTE) flow/close.tcl
+	CLOSE_TO=5_4_close_round2 FIX_LOG=build/obelisk_pfu/logs/5_4_close_round2.markers.log $(obelisk_pfu_ROUTE) flow/close_markers.tcl \
+	  > build/obelisk_pfu/logs/5_4_close_round2.markers.log 2>&1 || (tail -30 build/obelisk_pfu/logs/5_4_close_round2.markers.log; exit 1)
 	STAGE=5_4_close_round2 $(obelisk_pfu_BACKEND) flow/extract.tcl > build/obelisk_pfu/logs/5_4_close_round2.extract.log 2>&1 \
 	  || (tail -30 build/obelisk_pfu/logs/5_4_close_round2.extract.log; exit 1)
 	CLOSE_STEP=swap CLOSE_FROM=5_4_close_round2 CLOSE_ROUTED=5_4_close_round2 $(obelisk_pfu_BACKEND) flow/close.tcl \

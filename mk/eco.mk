@@ -95,10 +95,12 @@ $$($(1)_ECO_FINAL)/5_2_route.spef: $$($(1)_ECO_FINAL)/5_2_route.odb flow/extract
 	cd $$($(1)_ECO_DIR)/final && STAGE=5_2_route $$($(1)_ECO_OPENROAD) flow/extract.tcl \
 	  > build/$(1)/logs/5_2_route.extract.log 2>&1 || (tail -30 build/$(1)/logs/5_2_route.extract.log; exit 1)
 
-$$($(1)_ECO_FINAL)/5_4_close.odb: $$($(1)_ECO_FINAL)/5_2_route.spef flow/close.tcl flow/extract.tcl flow/names.tcl \
-  flow/fix_loop.sh flow/route_stop.tcl
+$$($(1)_ECO_FINAL)/5_4_close.odb: $$($(1)_ECO_FINAL)/5_2_route.spef flow/close.tcl flow/close_markers.tcl flow/extract.tcl \
+  flow/names.tcl flow/fix_loop.sh flow/route_stop.tcl
 	cd $$($(1)_ECO_DIR)/final && flow/fix_loop.sh build/$(1)/logs/5_4_close_route.log build/$(1)/5_4_close.unwire \
 	  env CLOSE_STEP=route CLOSE_FROM=5_2_route $$($(1)_ECO_OPENROAD) flow/close.tcl
+	cd $$($(1)_ECO_DIR)/final && FIX_LOG=build/$(1)/logs/5_4_close_markers.log $$($(1)_ECO_OPENROAD) flow/close_markers.tcl \
+	  > build/$(1)/logs/5_4_close_markers.log 2>&1 || (tail -30 build/$(1)/logs/5_4_close_markers.log; exit 1)
 	cd $$($(1)_ECO_DIR)/final && STAGE=5_4_close_route $$($(1)_ECO_OPENROAD) flow/extract.tcl \
 	  > build/$(1)/logs/5_4_close_route.extract.log 2>&1 || (tail -30 build/$(1)/logs/5_4_close_route.extract.log; exit 1)
 	cd $$($(1)_ECO_DIR)/final && CLOSE_STEP=swap CLOSE_FROM=5_2_route $$($(1)_ECO_OPENROAD) flow/close.tcl \

@@ -1,9 +1,3 @@
-# PORT BUDGETS OF THE FLAT CHECK, AS SIGN-OFF SETS THEM
-# The SDC counts its port budgets from the mean clock arrival at the registers (at_mean_arrival). Over the flat netlist
-# that mean takes in the lanes' own registers too, 100 ps later than the top's (runs/R030: u_lane7's entry_line[41]_reg
-# at 799.5 ps against the top's fill_data[295]_reg at 699.1 ps at SS), whereas sign-off reads the top over the lanes'
-# timing views, where the top's registers alone make the mean. So the SDC is read here over the views, as sign-off
-# reads it, at one corner, and written out with the reference pins that it chose; the flat session reads that file.
 set check_name port_budgets
 source [file join [file dirname [info script]] check_items.tcl]
 
@@ -32,6 +26,10 @@ read_spef $::env(TOP_SPEF)
 if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)} {
   set ::clock_tree_built 1
 }
+# PORT BUDGETS
+# Over the flat netlist the SDC's mean clock arrival takes in the lanes' own registers, 100 ps later than the top's
+# (runs/R030), whereas sign-off reads the top over the lanes' views. So the SDC is read here as sign-off reads it, one
+# corner a session, and written out with the reference registers that it chose, for the flat session to read.
 read_sdc $::env(SDC)
 write_sdc -no_timestamp $::env(BUDGET_SDC)
 
