@@ -117,11 +117,12 @@ proc through_hold {pin} {
   expr {min([through_slack $pin min fast], [through_slack $pin min slow])}
 }
 
-# The setup paths under a slack (ps) at SS, worst first, each as its endpoint and the output pins of its cells from its
-# start (db pins). All are read before any other timing query, since the next query frees the paths of the last.
-proc setup_paths {limit} {
+# The setup paths under a slack (ps) at SS, or the hold paths at FF, worst first, each as its endpoint and the output
+# pins of its cells from its start (db pins). All are read before any other timing query, since the next query frees
+# the paths of the last.
+proc timing_paths {type corner limit} {
   set found {}
-  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -slack_max $limit] {
+  foreach path [find_timing_paths -path_delay $type -scenes $corner -group_path_count 1000 -slack_max $limit] {
     set outputs {}
     foreach point [get_property $path points] {
       set db_pin [sta::sta_to_db_pin [get_property $point pin]]
@@ -133,6 +134,10 @@ proc setup_paths {limit} {
     lappend found [list [get_full_name [get_property $path endpoint]] $outputs]
   }
   return $found
+}
+
+proc setup_paths {limit} {
+  timing_paths max slow $limit
 }
 
 set stream [open $::env(DONT_USE)]
@@ -197,6 +202,45 @@ if {$step eq "swap"} {
     }
   }
   puts "close: $swapped cells swapped to another threshold voltage"
+
+  # HOLD BY SLOWER FLAVOURS
+  # A hold miss at FF that the route left takes slower flavours of the same footprint along its path, from the
+  # endpoint back, where the setup paths through the cell keep the setup margin (or what they had): no wire moves.
+  set slowed 0
+  foreach item [timing_paths min fast -1e-3] {
+    lassign $item endpoint outputs
+    set slack [pin_slack $endpoint min fast]
+    foreach db_pin [lreverse $outputs] {
+      if {$slack >= $close_hold_margin} break
+      set inst [$db_pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]
+          || [regexp {^(ICG|DHL|DLL|SDF|DFF)} $master] || [string match clk* [$inst getName]]} continue
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} continue
+      set out_pin [$inst getName]/[[$db_pin getMTerm] getName]
+      set setup_before [through_slack $out_pin max slow]
+      set best [list $master $slack]
+      foreach slower [dict get {SL {L R} L {R} R {}} $flavour] {
+        set candidate [[ord::get_db] findMaster $base$slower]
+        if {$candidate eq "NULL" || $base$slower in $banned || [$candidate getWidth] != [[$inst getMaster] getWidth]} continue
+        $inst swapMaster $candidate
+        set hold [pin_slack $endpoint min fast]
+        set setup [through_slack $out_pin max slow]
+        if {$hold > [lindex $best 1] + 0.1 && $setup >= min($close_setup_margin, $setup_before)} {
+          set best [list $base$slower $hold]
+        }
+        if {$hold >= $close_hold_margin} break
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      if {[lindex $best 0] ne $master} {
+        incr slowed
+        puts [format "close: %s %s to %s for %s (hold %.1f to %.1f ps)" [$inst getName] $master [lindex $best 0] \
+          $endpoint $slack [lindex $best 1]]
+        set slack [lindex $best 1]
+      }
+    }
+  }
+  puts "close: $slowed cells swapped to a slower threshold voltage for hold"
   close_report swapped
   report_timing_summary 5_4_close
   write_db $out/5_4_close.odb

@@ -448,3 +448,23 @@ area is standard-cell area in um2.
      - 
      - 0 router markers
      - 
+   * - R030
+     - ff024a6
+     - obelisk_pfu
+     - closure stage, second round on the first round's route (9 drives up, 5 repeaters, 14 delay cells trimmed, 2 hold cells, 2,236 nets routed again to 0 markers in seven passes), 24 threshold-voltage swaps, final stage, whole sign-off run: 25 checks pass, DRC, LVS, routing, IR and port skew met; hold (one endpoint), clock-pin slew (16 pins at TT) and 6 slew pins at SS open
+     - +8.6 (sign-off)
+     - 0
+     - -1.44 (FF, 1 endpoint at a lane-2 input)
+     - 
+     - 0 router markers
+     - 39,493 cells
+   * - R030
+     - ff024a6
+     - pfu_lane
+     - kit-update ECO through the closure stage (16 drives up, 9 repeaters, 1,180 nets routed again): eight passes to one M2 short; the route of its two nets again did not converge (554, 542, 545 markers) and was stopped
+     - 
+     - 
+     - 
+     - 
+     - 1 router marker
+     - 

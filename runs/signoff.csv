@@ -5,19 +5,19 @@ obelisk_pfu,bench_resident_elements_per_cycle,8
 obelisk_pfu,bench_sustained_elements_per_cycle,7.909
 obelisk_pfu,bench_workload_end_ns,23579.4
 obelisk_pfu,bench_workload_start_ns,57.036
-obelisk_pfu,cell_area_um2,5240.42
+obelisk_pfu,cell_area_um2,6009.26
 obelisk_pfu,core_area_um2,160744
 obelisk_pfu,die_area_um2,162587
 obelisk_pfu,excepted_endpoints,8
 obelisk_pfu,exceptions,3
-obelisk_pfu,hold_slack_ns,-0.154156
+obelisk_pfu,hold_slack_ns,-0.001439
 obelisk_pfu,max_delays_ns,1.176
 obelisk_pfu,period_ns,1.176
-obelisk_pfu,power_mw,422.009
-obelisk_pfu,setup_slack_ns,-0.425865
+obelisk_pfu,power_mw,423.845
+obelisk_pfu,setup_slack_ns,0.008578
 obelisk_pfu,synth_cells,22509
 obelisk_pfu,timed_endpoints,48694
-obelisk_pfu,wire_length_um,1.3751e+06
+obelisk_pfu,wire_length_um,1.47524e+06
 pfu_lane,bench_cycles,20340
 pfu_lane,bench_fill_to_element_cycles,6
 pfu_lane,bench_resident_elements_per_cycle,8

@@ -20,38 +20,35 @@ come from its database built by the flow of commit 1c26c0c and that database's s
 lane stage from synthesis on an empty build folder at commits 63eb2d4 (R023) and 32c068f (R025) give the same layout,
 and the GDS of the second build passes a whole sign-off run of its own with the same figures (R029). The top's
 figures come from its route on the new floorplan (R026 and R027, flow of commit c0a2d74) with its repair stage
-(flow of commit 889d269) and the whole sign-off run of that database (R029); R008 is the top's first routed pass on
-the old floorplan. The lane's kit-update ECO figures come from R028 (commit 9493660). **The lane is signed off**:
-SIGNOFF PASS with 28 checks, setup +36.3 ps at SS, hold +9.8 ps, VSS drop 0.41%, no router marker and clean DRC and
-LVS (R020, again on the rebuilt lane in R029). **The top is not signed off.** Its whole sign-off run on the repaired
-route (R029) passes 17 checks and every item of equiv, rtl, structure, macros, routing, DRC, LVS and IR drop (VDD
-0.477%, VSS 0.544%), and fails on one setup endpoint (-2.95 ps at SS), three hold endpoints at lane 2's inputs
-(-15.3 ps at FF), one clock leaf (port skew 74.0 ps against 58.8, clock-pin slew 215 ps at TT against 60) and 65
-pins over the slew limit at SS. A closure stage on the routed database (`5_4_close`, flow of commit 4099e9d, R029) routes clean and, on the
-flow's extraction, cures the clock leaf (its registers clocked 63 ps earlier, 22 ps of slew instead of 214.5) and
-takes the slew pins from 65 to 14, but leaves setup at -87.0 ps at SS (the moved leaf's registers still behind the
-hold cells that the late leaf had called for) and hold at -19.4 ps at FF (two lane-2 inputs whose nets its slew
-repeaters split after its hold step): it needs a second round, and its threshold-voltage swaps, final stage and
-sign-off had not run at the last commit.
+(flow of commit 889d269) and its closure stage (two rounds and threshold-voltage swaps, flow of commit ff024a6), and
+the whole sign-off run of that database (R030); R029 is the sign-off run of the repair stage alone and R008 the top's
+first routed pass on the old floorplan. The lane's kit-update ECO figures come from R028 (commit 9493660). **The lane
+is signed off**: SIGNOFF PASS with 28 checks, setup +36.3 ps at SS, hold +9.8 ps, VSS drop 0.41%, no router marker
+and clean DRC and LVS (R020, again on the rebuilt lane in R029). **The top is not signed off.** Its whole sign-off run
+after the closure stage (R030) passes 25 checks, among them equiv, rtl, structure, macros, routing, DRC, LVS, IR drop
+and the levels check, meets setup (+8.6 ps at SS) and port skew at every corner, and misses on one hold endpoint
+(-1.44 ps at FF at lane 2's `fill_data[162]`), 16 clock pins over the 60 ps slew limit at TT (116.4 ps at the request
+tag's registers) and six pins over the 320 ps slew limit at SS (worst 342.7 ps). The project's flat timing check reads
+-74.6 ps of setup and -4.3 ps of hold at the lanes' inputs, which the lane's timing views do not show (R030).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.3 ps at SS (sign-off, R020, R029); top -2.95 ps at SS on 1 of 20,472 endpoints (sign-off on the repaired route, R029); -425.9 ps on the first routed pass (R008) | R020, R029, R008 |
-| setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.3 ps (R020); top not met (-2.95 ps, R029) | R020, R029 |
-| hold at SS and FF | met | lane +9.8 ps (sign-off, R020, R029; +21.8 ps at SS on the flow's extraction); top +29.7 ps at SS and -15.3 ps at FF on 3 of 20,470 endpoints at lane 2's inputs (sign-off on the repaired route, R029); -154.2 ps at FF on the first routed pass (R008) | R020, R029, R008 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.3 ps at SS (sign-off, R020, R029); top +8.6 ps at SS (sign-off after the closure stage, R030); -2.95 ps after the repair stage (R029); -425.9 ps on the first routed pass (R008); flat timing -74.6 ps at the lanes' inputs (R030) | R020, R030, R029, R008 |
+| setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.3 ps (R020); top not met (+8.6 ps, R030) | R020, R030 |
+| hold at SS and FF | met | lane +9.8 ps (sign-off, R020, R029); top -1.44 ps at FF on 1 of 20,470 endpoints at lane 2's inputs (sign-off after the closure stage, R030); -15.3 ps on 3 after the repair stage (R029); -154.2 ps at FF on the first routed pass (R008); flat timing -4.3 ps at FF (R030) | R020, R030, R029, R008 |
 | sustained throughput | at least 7.0 elements a cycle | 7.909 | bench `+test=workload`, commit 9e94643 |
 | resident throughput | 8 elements a cycle | 8.000 | bench `+test=resident`, commit 9e94643 |
 | fill to element | at most 7 cycles | 6 | bench `+test=latency`, commit 9e94643 |
 | lane size | about 22,000 cells, 9 SRAMs | 20,449 cells at synthesis (`WINDOW_DEPTH` 48), 24,898 routed | R001, R020 |
-| top's own logic | about 17,000 cells | 22,564 cells at synthesis, 39,461 routed and repaired (tree, port and slew buffers, hold cells) | R001, R029 |
+| top's own logic | about 17,000 cells | 22,564 cells at synthesis, 39,493 routed and closed (tree, port and slew buffers, hold cells) | R001, R030 |
 | partition utilization | 54% (routed) | 54% routed (lane, 7,417 um2 with memories) | R020 |
 | outlines | lane 127.008 x 112.32 um, die 570.24 x 285.12 um (2:1) | unchanged (sign-off goals pass on the lane, R020); strip 50.76 um on the new floorplan (36.72 um in R008) | R020, R016 |
 | channels | at most 12 um | 11.664 um between columns, 8.64 um between rows on the new floorplan (10.8 um in R008) | R013, R016 |
-| top clock | port registers within 5% of the period (58.8 ps) of their mean, 60 ps slew at TT | routed and repaired (sign-off, R029): 74.0 ps at SS on 5 of 1,851 port registers and 215.0 ps at TT on 24 of 6,860 pins, all behind one leaf 110 um from its registers; the rest within the limits; R008: 199.3 ps, 178.8 ps | R029, R008 |
+| top clock | port registers within 5% of the period (58.8 ps) of their mean, 60 ps slew at TT | after the closure stage (sign-off, R030): port skew met at every corner, clock-pin slew 116.4 ps at TT on 16 of 6,860 pins (the request tag's registers); after the repair stage 74.0 ps and 215.0 ps (R029); R008: 199.3 ps, 178.8 ps | R030, R029, R008 |
 | coverage | 90% of lines and branches | top 99.65% and 99.58%, lane 100% and 100% | `signoff --only coverage`, commit 9ab0b29 |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 20, lane 30 and 19 | `signoff --only mutants`, commit 3c852d3; lane also R007 |
-| SLVT share | at most 35% of cells | lane 0.3% (routed, R020), top 2.2% (routed and repaired, R029) | R020, R029 |
-| static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane VDD 0.40%, VSS 0.41% (sign-off, R020, R029); top VDD 0.477% (3.34 mV at clk_lanes_0), VSS 0.544% (3.81 mV at clk_lanes) at sign-off on the routed top (R029), so 0.88% and 0.95% summed (the project's sum check could not read it from that run, see signoff/pending); R008: 9.68% and 38.5% with VDD-to-VSS shorts | R020, R029, R008 |
+| SLVT share | at most 35% of cells | lane 0.3% (routed, R020), top 2.3% (routed and closed, R030) | R020, R030 |
+| static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane VDD 0.40%, VSS 0.41% (sign-off, R020, R029); top VDD 1.602% (11.2 mV at u_lane6), VSS 1.719% (12.0 mV at u_lane1) at sign-off with 423.85 mW (R030; R029 read 0.477% and 0.544%); summed by the project's targets check on R030: VDD 1.998%, VSS 2.125% against 2.5%; R008: 9.68% and 38.5% with VDD-to-VSS shorts | R020, R030, R029, R008 |
 | kit update ECO | at most 10% of cells changed | lane 9.35% (2,328 of 24,898) on the frozen lane, routed to one router marker, no banned cell, sign-off setup +33.3 ps and hold +11.5 ps, 129 pins over the slew limit (R028, not signed off); 9.45% on R023's database, whose route stalled at 514 markers (R025); top's replacement plan 9.90%, not run | R028, R025 |
 
 ## What is closed and what is open
@@ -101,20 +98,26 @@ that cross the southern row to the northern row's pins and long nets in the stri
 (`flow/close.tcl`, `make close-top`) puts delay cells at the hold misses, takes each slew driver to the smallest
 larger drive that meets the limit with 10% to spare or inserts a repeater outside the lanes, moves the far clock
 leaf to its registers under the nearer branch of its tree, routes what it touched, then swaps threshold voltages for
-setup. Its route ends with no marker after seven passes (6,932 s); the results of its first round are above and in
-R029. Three broadcast bits to the northern row (`u_lane1/fill_data[152]`,
+setup. Its first round (R029) cured the clock leaf but left setup behind the hold cells that the late leaf had called
+for and two hold misses behind its own repeaters; a second round on that route (R030) repairs slew first, sizes
+those delay cells down to what hold allows, and repairs hold last, and the swap step then swaps threshold voltages
+cell by cell (the resizer's swap crashed in `grt::GlobalRouter::addDirtyNet`). Both rounds route to no marker; the
+closed top's sign-off figures are above. Three broadcast bits to the northern row (`u_lane1/fill_data[152]`,
 `u_lane5/fill_data[58]`, `u_lane3/fill_slot[1]`) stay over 320 ps on the repair's extraction even with a BUFx24
 driver, since their whole path lies over a lane where no repeater can stand. The independent review of the
 floorplan and trunk (doc/design_review.rst, F1 to F9) has F1, F4, F6, F7, F8 and F9 answered, F3 partly, F2
 (overflow) and F5 (routed clock slew) open.
 
-The project's checks (`make checks`, R029) on the routed lane and top: scan shift through all 36 chains and the
-four-state reset check pass; flat timing reads -163.5 ps of setup at SS on scan paths into u_lane7 in the func mode
-and -45.7 ps of hold at FF on the output scan_out[35], where the flat netlist and the lane's timing view disagree
-(not yet traced); the targets check passes every item but the IR sum, which it could not read from R029's sign-off
-report.
+The project's checks: on R029's routed top scan shift through all 36 chains and the four-state reset check pass
+(R029; not run again on R030's database). Flat timing now sets its port budgets over the lane's views as sign-off
+does (the flat netlist's mean clock arrival had taken in the lanes' own registers, 100 ps later), and reads -74.6 ps
+of setup at SS and -4.3 ps of hold at FF on R030's top: the lane's views give each input one constraint at the lane's
+own 14 to 23 ps input slew, while the top brings up to 290 ps to the northern lanes' pins, where the lane's delay
+cells then take up to 93 ps more (R030, doc/plan.rst). The targets check passes every item, the IR sum among them
+(R030).
 
-Open: the closure stage's second round (hold after slew, hold cells sized down behind a moved leaf) and a sign-off run of the closed top; zero global-route overflow at the top (two single tracks); the top's 25 ps
+Open: the top's last hold endpoint (-1.44 ps), the request tag's clock-pin slew and six slew pins at sign-off (R030); a slew
+budget at the lanes' pins in the views and the top's SDC, for flat timing; zero global-route overflow at the top (two single tracks); the top's 25 ps
 setup margin at SS; the scan feedthrough to the far lanes, whose wire took 592 ps against a 400 ps budget on one
 route (R021); the flat-timing misses above; the top's kit-update ECO and the hand-off views, which `make handoff`
 builds only after the ECO of both levels. The lane's ECO on its frozen database (R028) opens every net whose M1 or
@@ -124,7 +127,8 @@ tree's own rule), changes 9.35% of the cells, leaves no banned cell and meets ti
 setup +33.3 ps at SS, hold +11.5 ps at FF), and its sign-off run under `signoff/pfu_lane_eco.toml` passes 28 checks
 and fails electrical (129 pins over the 320 ps slew limit at SS, worst 455.5 ps): **the lane's ECO is not signed
 off** (R028). The flow's repair stage, run on it first, took one drive step a pin and left 59 pins over, and its
-route had not converged after three passes; the ECO now runs the closure stage instead (R029). Three mutants survive
+route had not converged after three passes; the ECO now runs the closure stage instead (R029), whose route ends on
+one M2 short, and a route of its two nets again did not converge and was stopped (R030). Three mutants survive
 the bench, for reasons given in doc/plan.rst. Every open item stands in [signoff/pending](signoff/pending) with its
 reason.
 
