@@ -462,13 +462,21 @@ The scan ports' budget assumed about 400 ps of wire from a port to the farthest 
 to M4, and misses by 53 ps at SS; the incremental repair round met it on its own route (R022), with no margin to
 spare for the detailed route. Keeping the long scan and fill nets on M6 and M7 is open.
 
-The lane's timing views give each input one setup and one hold constraint, taken at the slew of the lane's own
-input driver (14 to 23 ps), while the top brings up to 290 ps to the northern lanes' pins. The lane's inputs start
-with the delay cells of its hold repair, whose delay grows with input slew, so flat timing reads up to 112 ps less
-setup slack at those inputs than sign-off does over the views (R030: ``u_lane7/cfg_base[17]``, +37.1 ps at sign-off
-and -74.6 ps flat). The remedy is a slew budget at the lane's pins, held on both sides: the views written with that
-slew as the largest input transition for setup and the least for hold, and a max_transition on the lane's pins in
-the top's SDC. It needs new views and another closure of the top, and is open.
+The lane's timing views as write_timing_model writes them give each input one setup and one hold constraint, taken
+at the slew of the lane's own input driver (14 to 23 ps) and with the lane's derates moved aside, while the top
+brings up to 290 ps to the northern lanes' pins. The lane's inputs start with the delay cells of its hold repair,
+whose delay grows with input slew, so flat timing read up to 112 ps less setup slack at those inputs than sign-off
+did over such views (R030: ``u_lane7/cfg_base[17]``, +37.1 ps at sign-off and -74.6 ps flat). The views are
+therefore written with tables (R031): in the same one-corner session, ``flow/view_checks.tcl`` measures each input's
+setup and hold margin, the worst over its registers and clock gates, at input slews of 10, 60, 160 and 320 ps and
+clock-pin slews of 10 and 80 ps, with the SDC's derates, and ``flow/view_tables.py`` writes them into
+write_timing_model's view as constraint tables over ``constrained_pin_transition`` and ``related_pin_transition``.
+It first checks that a point without derates at zero slew repeats write_timing_model's own value at every arc, and
+stops on any that differs by more than 0.05 ps (``make view-tables-fault`` feeds it a shifted value, a missing point
+and a garbled line). The top's flow, its sign-off and the flat check then price a slow pin alike, and the top's
+320 ps limit at the lane pins is the tables' last point, so no lookup extrapolates within the limit. The
+clock-to-output arcs stay as write_timing_model writes them, at zero slew on the clock pin; the top gave that pin
+22.2 ps in R030.
 
 The first placement of both levels (R002, runs/R002-first-placement.rst) was timed at SS with the scan flops and
 clock gates in place, 5% OCV and 35 ps of setup uncertainty, on estimated parasitics before the clock tree. Both

@@ -65,6 +65,27 @@ foreach net $unwire {
   }
 }
 
+# SCOPE OF THE ROUTE
+# ECO_ROUTE_SCOPE=opened (the default) routes the nets opened above and by the ECO, every other net keeping its frozen
+# wires; the lane's route so took 14,451 s on six threads to one marker (R028), where the level's own detailed route
+# takes about 43 minutes on eight (R023). ECO_ROUTE_SCOPE=all takes the wires off every signal net and routes them all
+# in the guides that eco_placed.odb keeps: the frozen nets' guides are the frozen global route's, and only the ECO's
+# nets were routed again globally (eco/eco.tcl), so the global route stays incremental while the detailed route is
+# made again in full.
+set eco_route_scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "opened"}]
+if {$eco_route_scope ni {opened all}} {
+  error "eco route: ECO_ROUTE_SCOPE is $eco_route_scope, not opened or all"
+}
+if {$eco_route_scope eq "all"} {
+  set all_opened 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr all_opened
+  }
+  puts "eco route: scope all, the wires of $all_opened more nets taken off"
+}
+
 # CLOCK NETS WITH A NON-DEFAULT RULE
 # The tree's nets carry its double-spacing rule. Kept as frozen wires, the router measures their pin vias against the
 # M1 and M2 rails with that rule and cannot move them: the lane's ECO route of R025 stalled at 400 markers, 287 of them

@@ -14,7 +14,12 @@ if {$view eq "lef"} {
 
 # TIMING VIEW
 # One corner a session: with several loaded, every view would get the slow corner's clock-to-output. The flow's SDC
-# leaves the clock pin without a driver, which write_timing_model would otherwise add into every arc.
+# leaves the clock pin without a driver, which write_timing_model would otherwise add into every arc. The data inputs'
+# driving cells are left out too: the check tables (flow/view_checks.tcl) set each input's slew themselves, which
+# OpenSTA ignores on a port with a driving cell.
+source flow/view_checks.tcl
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
 define_corners $view
 foreach lib [concat $::env([dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $view]) $::env(MACRO_LIBS)] {
   read_liberty -corner $view $lib
@@ -45,4 +50,5 @@ if {$stage eq "6_final"} {
   estimate_parasitics -global_routing
 }
 report_checks -path_delay min_max -format end -group_path_count 5
-write_timing_model -library_name ${top}_$view -cell_name $top $view_dir/$top.$view.lib
+write_timing_model -library_name ${top}_$view -cell_name $top $view_dir/$top.$view.model.lib
+write_view_checks $view_dir/$top.$view.checks.tsv

@@ -124,7 +124,7 @@ check-targets:
 
 # FAULTS
 # Each check is fed broken inputs and must fail on the item that each one breaks, and fail when an input is missing.
-CHECK_FAULTS := flat-timing-fault scan-fault reset-x-fault targets-fault
+CHECK_FAULTS := flat-timing-fault scan-fault reset-x-fault targets-fault view-tables-fault
 .PHONY: $(CHECK_FAULTS)
 
 checks-faults:
@@ -148,6 +148,27 @@ flat-timing-fault: $(FLAT_INPUTS) | libs
 	  $(call flat_timing,slow,$(FLAT_FAULT_DIR)/sdc/obelisk_pfu.func.sdc,$(LANE_SPEF_SS),$(LANE_SPEF_FF),$(FLAT_FAULT_DIR)/hold)
 	$(EXPECT_FAILURE) budgets/slow $(FLAT_FAULT_DIR)/budgets.log \
 	  $(subst $(FLAT_LANE_VIEW).slow.lib,$(FLAT_FAULT_DIR)/no_such.lib,$(call flat_timing,slow,constraints/obelisk_pfu.func.sdc,$(LANE_SPEF_SS),$(LANE_SPEF_FF),$(FLAT_FAULT_DIR)/budgets))
+
+# Lane views: check margins of which one differs from write_timing_model's value by 1 ps, one that lacks a grid point,
+# and one line that cannot be read. flow/view_tables.py must stop on each, naming the fault.
+VIEW_FAULT_DIR := $(CHECK_FAULT_DIR)/view_tables
+view-tables-fault: $$(LANE_VIEWS)
+	@rm -rf $(VIEW_FAULT_DIR) && mkdir -p $(VIEW_FAULT_DIR)
+	awk -F'\t' -v OFS='\t' '$$1 == "plain" && $$3 == "setup" && !done {$$5 += 1; done = 1} {print}' \
+	  $(LANE_VIEW_DIR)/$(LANE).slow.checks.tsv > $(VIEW_FAULT_DIR)/shifted.tsv
+	awk -F'\t' '$$1 == "320/80" && $$3 == "hold" && !done {done = 1; next} {print}' \
+	  $(LANE_VIEW_DIR)/$(LANE).slow.checks.tsv > $(VIEW_FAULT_DIR)/short.tsv
+	sed '3s/\t/ /g' $(LANE_VIEW_DIR)/$(LANE).slow.checks.tsv > $(VIEW_FAULT_DIR)/garbled.tsv
+	@for fault in shifted:'the plain margin' short:'no margin at slews' garbled:'unreadable line'; do \
+	  name=$${fault%%:*}; text=$${fault#*:}; \
+	  ! cmp -s $(LANE_VIEW_DIR)/$(LANE).slow.checks.tsv $(VIEW_FAULT_DIR)/$$name.tsv || { echo "no fault in $$name"; exit 1; }; \
+	  if $(PYTHON) flow/view_tables.py $(LANE_VIEW_DIR)/$(LANE).slow.model.lib $(VIEW_FAULT_DIR)/$$name.tsv \
+	      $(VIEW_FAULT_DIR)/$$name.lib > $(VIEW_FAULT_DIR)/$$name.log 2>&1; then \
+	    echo "not caught: $$name"; exit 1; \
+	  fi; \
+	  grep -q "$$text" $(VIEW_FAULT_DIR)/$$name.log || { echo "not caught: $$name"; cat $(VIEW_FAULT_DIR)/$$name.log; exit 1; }; \
+	  echo "caught: $$name ($(VIEW_FAULT_DIR)/$$name.log)"; \
+	done
 
 # Scan: a chain list one flop short, a lane netlist with one chain cut, and no shift log.
 SCAN_FAULT_DIR := $(CHECK_FAULT_DIR)/scan

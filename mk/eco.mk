@@ -125,11 +125,15 @@ $$($(1)_ECO_DIR)/reports/eco.txt: $$($(1)_ECO_FINAL)/6_final.def $$($(1)_ECO_FIN
 # VIEWS
 # The flow's abstract and timing views of the ECO database, one session a view
 $(addprefix $$($(1)_ECO_FINAL)/views/6_final/$(1).,lef slow.lib typical.lib fast.lib) &: \
-  $$($(1)_ECO_FINAL)/6_final.odb $$($(1)_ECO_FINAL)/6_final.spef flow/views.tcl
+  $$($(1)_ECO_FINAL)/6_final.odb $$($(1)_ECO_FINAL)/6_final.spef $$$$(VIEW_SCRIPTS)
 	for view in lef slow typical fast; do \
 	  (cd $$($(1)_ECO_DIR)/final && VIEW_STAGE=6_final VIEW_DIR=build/$(1)/views/6_final VIEW=$$$$view \
 	    $$($(1)_ECO_OPENROAD) flow/views.tcl > build/$(1)/logs/views.$$$$view.log 2>&1) \
 	    || { tail -30 $$($(1)_ECO_FINAL)/logs/views.$$$$view.log; exit 1; }; \
+	done
+	for view in slow typical fast; do \
+	  $$(PYTHON) flow/view_tables.py $$($(1)_ECO_FINAL)/views/6_final/$(1).$$$$view.model.lib \
+	    $$($(1)_ECO_FINAL)/views/6_final/$(1).$$$$view.checks.tsv $$($(1)_ECO_FINAL)/views/6_final/$(1).$$$$view.lib || exit 1; \
 	done
 
 .PHONY: eco-$(2) eco-$(2)-views signoff-eco-$(2)

@@ -147,10 +147,17 @@ flow/$(TOP)/south_pins.txt: flow/$(TOP)/pin_order.py
 
 # LANE VIEWS FOR THE TOP
 # Abstract LEF and one Liberty view a corner, each corner in a session of its own. The final stage is timed with the
-# flow's extraction, an earlier one with its own estimate.
+# flow's extraction, an earlier one with its own estimate. Each Liberty view is write_timing_model's with its setup and
+# hold values made tables over the input's and the clock pin's slew (flow/view_checks.tcl, flow/view_tables.py).
+VIEW_SCRIPTS := flow/views.tcl flow/view_checks.tcl flow/view_tables.py
+# $(1): view folder; writes each corner's view from its model and check margins
+view_tables = for view in slow typical fast; do \
+	  $(PYTHON) flow/view_tables.py $(1)/$(LANE).$$view.model.lib $(1)/$(LANE).$$view.checks.tsv $(1)/$(LANE).$$view.lib \
+	    || exit 1; \
+	done
 lane_view_inputs = build/$(LANE)/$(1).odb $(if $(filter 6_final,$(1)),build/$(LANE)/6_final.spef)
 
-$(LANE_VIEW_DIR)/views.stamp: FORCE $(call lane_view_inputs,$(LANE_VIEW_STAGE)) flow/views.tcl $(FLOW_COMMON) $($(LANE)_SDC_FILES)
+$(LANE_VIEW_DIR)/views.stamp: FORCE $(call lane_view_inputs,$(LANE_VIEW_STAGE)) $(VIEW_SCRIPTS) $(FLOW_COMMON) $($(LANE)_SDC_FILES)
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(LANE_VIEWS) &: $(LANE_VIEW_DIR)/views.stamp $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
@@ -160,6 +167,7 @@ $(LANE_VIEWS) &: $(LANE_VIEW_DIR)/views.stamp $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAS
 	    > build/$(LANE)/logs/views.$(LANE_VIEW_STAGE).$$view.log 2>&1 \
 	    || { tail -30 build/$(LANE)/logs/views.$(LANE_VIEW_STAGE).$$view.log; exit 1; }; \
 	done
+	$(call view_tables,$(LANE_VIEW_DIR))
 
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)
