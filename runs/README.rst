@@ -468,3 +468,13 @@ area is standard-cell area in um2.
      - 
      - 1 router marker
      - 
+   * - R031
+     - 17a4b23, 44a9d68
+     - pfu_lane
+     - rebuilt from synthesis on a new machine; the repair stage on its SPEF with the memory tree routes 62 nets again (R023: 454), a new layout; whole sign-off run: SIGNOFF PASS, 28 checks; final views written with slew tables (3,328 check arcs, plain point within 0.00033 ps of write_timing_model's)
+     - +36.2 (sign-off)
+     - 0
+     - +9.8 (FF)
+     - 
+     - 0 router markers, DRC clean
+     - 4,195

@@ -24,18 +24,18 @@ pfu_lane,bench_resident_elements_per_cycle,8
 pfu_lane,bench_sustained_elements_per_cycle,7.909
 pfu_lane,bench_workload_end_ns,23579.4
 pfu_lane,bench_workload_start_ns,57.036
-pfu_lane,cell_area_um2,4198.76
+pfu_lane,cell_area_um2,4195.4
 pfu_lane,core_area_um2,13753.3
 pfu_lane,die_area_um2,14265.5
 pfu_lane,excepted_endpoints,0
 pfu_lane,exceptions,1
 pfu_lane,hold_slack_ns,0.009783
 pfu_lane,period_ns,1.176
-pfu_lane,power_mw,50.1915
-pfu_lane,setup_slack_ns,0.036333
+pfu_lane,power_mw,50.191
+pfu_lane,setup_slack_ns,0.036227
 pfu_lane,synth_cells,20440
 pfu_lane,timed_endpoints,31678
-pfu_lane,wire_length_um,237447
+pfu_lane,wire_length_um,237451
 pfu_lane_eco,bench_cycles,20340
 pfu_lane_eco,bench_fill_to_element_cycles,6
 pfu_lane_eco,bench_resident_elements_per_cycle,8
