@@ -478,3 +478,13 @@ area is standard-cell area in um2.
      - 
      - 0 router markers, DRC clean
      - 4,195
+   * - R032
+     - 44a9d68
+     - obelisk_pfu
+     - global route with two repair rounds over R031's lane views with slew tables (921 and 286 buffers); one endpoint misses at a northern lane pin whose 169.7 ps slew the table now prices; detailed route started
+     - -4.4
+     - -4.4
+     - +8.5 (FF)
+     - 2 gcells, one track each
+     - 
+     - 39,754 cells
