@@ -818,6 +818,14 @@ if {[file exists $unwire_file]} {
 }
 
 # ROUTE AGAIN
+# CLOSE_ROUTE_SCOPE=all (the lane's kit-update ECO, mk/eco.mk) takes the wires off every signal net, each routed
+# again in its guides: the nets that the edits touch get new guides from the global route's update, every other
+# net keeps the guides it was routed in. With every other wire kept (the default, touched), the ECO's round took
+# 11,276 s on six threads to one marker, and a route of that marker's two nets did not converge (R030).
+set route_scope [expr {[info exists ::env(CLOSE_ROUTE_SCOPE)] ? $::env(CLOSE_ROUTE_SCOPE) : "touched"}]
+if {$route_scope ni {touched all}} {
+  error "close: CLOSE_ROUTE_SCOPE is $route_scope, not touched or all"
+}
 foreach net $reroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -825,6 +833,24 @@ foreach net $reroute {
 }
 puts "close: [llength $changed] cells changed, [llength $reroute] nets routed again"
 global_route -end_incremental
+if {$route_scope eq "all"} {
+  set all_opened 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr all_opened
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    error "close: [llength $unguided] nets have no guides to be routed in, [lrange $unguided 0 9]"
+  }
+  puts "close: scope all, the wires of $all_opened more nets taken off"
+}
 route_or_stop $unwire_file close -output_drc $out/reports/$tag.drc.rpt -droute_end_iter 8 -verbose 1
 global_connect
 set antennas [check_antennas -report_file $out/reports/$tag.antenna.txt]

@@ -72,7 +72,8 @@ $$($(1)_ECO_DIR)/eco_placed.odb: $$($(1)_ECO_DIR)/plan.tcl eco/eco.tcl eco/commo
 $$($(1)_ECO_DIR)/eco_routed.odb: $$($(1)_ECO_DIR)/eco_placed.odb eco/route.tcl eco/common.tcl flow/fix_loop.sh \
   flow/route_stop.tcl $(wildcard flow/$(1)/fix_unwire.txt)
 	flow/fix_loop.sh $$($(1)_ECO_DIR)/logs/route.log $$($(1)_ECO_DIR)/eco_route.unwire env \
-	  UNWIRE_FILE=$$(abspath $$($(1)_ECO_DIR))/eco_route.unwire $$($(1)_ECO_OPENROAD) eco/route.tcl
+	  UNWIRE_FILE=$$(abspath $$($(1)_ECO_DIR))/eco_route.unwire ECO_ROUTE_SCOPE=$$($(1)_ECO_ROUTE_SCOPE) \
+	  $$($(1)_ECO_OPENROAD) eco/route.tcl
 
 $$($(1)_ECO_DIR)/vt_swaps.txt: $$($(1)_ECO_DIR)/eco_routed.odb eco/polish.tcl eco/common.tcl
 	$$($(1)_ECO_OPENROAD) eco/polish.tcl > $$($(1)_ECO_DIR)/logs/polish.log 2>&1 \
@@ -98,7 +99,7 @@ $$($(1)_ECO_FINAL)/5_2_route.spef: $$($(1)_ECO_FINAL)/5_2_route.odb flow/extract
 $$($(1)_ECO_FINAL)/5_4_close.odb: $$($(1)_ECO_FINAL)/5_2_route.spef flow/close.tcl flow/close_markers.tcl flow/extract.tcl \
   flow/names.tcl flow/fix_loop.sh flow/route_stop.tcl
 	cd $$($(1)_ECO_DIR)/final && flow/fix_loop.sh build/$(1)/logs/5_4_close_route.log build/$(1)/5_4_close.unwire \
-	  env CLOSE_STEP=route CLOSE_FROM=5_2_route $$($(1)_ECO_OPENROAD) flow/close.tcl
+	  env CLOSE_STEP=route CLOSE_FROM=5_2_route CLOSE_ROUTE_SCOPE=$$($(1)_CLOSE_ROUTE_SCOPE) $$($(1)_ECO_OPENROAD) flow/close.tcl
 	cd $$($(1)_ECO_DIR)/final && FIX_LOG=build/$(1)/logs/5_4_close_markers.log $$($(1)_ECO_OPENROAD) flow/close_markers.tcl \
 	  > build/$(1)/logs/5_4_close_markers.log 2>&1 || (tail -30 build/$(1)/logs/5_4_close_markers.log; exit 1)
 	cd $$($(1)_ECO_DIR)/final && STAGE=5_4_close_route $$($(1)_ECO_OPENROAD) flow/extract.tcl \
@@ -143,6 +144,17 @@ eco-$(2)-views: $(addprefix $$($(1)_ECO_FINAL)/views/6_final/$(1).,lef slow.lib 
 signoff-eco-$(2): eco-$(2) eco-$(2)-views
 	$$(SIGNOFF) run signoff/$(1)_eco.toml -D frozen=$(3)
 endef
+
+# SCOPE OF THE ECO'S DETAILED ROUTES
+# The lane's routes (eco/route.tcl, and the closure round in flow/close.tcl) take the wires off every signal net and
+# route them all in their guides, of which only the changed nets' are new. With the frozen wires kept, its route took
+# 14,451 s on six threads to one marker (R028) and its closure round 11,276 s to one M2 short that did not clear
+# (R030); routed in full, R033's route took 4,750 s to two markers. The top's ECO keeps the frozen wires (opened,
+# touched) until a run shows otherwise.
+pfu_lane_ECO_ROUTE_SCOPE := all
+pfu_lane_CLOSE_ROUTE_SCOPE := all
+obelisk_pfu_ECO_ROUTE_SCOPE := opened
+obelisk_pfu_CLOSE_ROUTE_SCOPE := touched
 
 # The top's ECO reads the lane's ECO views and GDS, which its final stage finds as build/pfu_lane/6_final.gds.
 ECO_LANE_VIEWS = $(addprefix build/eco/pfu_lane/final/build/pfu_lane/views/6_final/pfu_lane.,lef slow.lib typical.lib \
