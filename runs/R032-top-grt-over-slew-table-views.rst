@@ -52,3 +52,38 @@ cross against 5,170 usable tracks. Picture of the global route with its guides: 
 Setup is 4.4 ps short on one endpoint (0.4% of the period) and the overflow is the two known single tracks, so the
 detailed route was started (``make final-top LANE_VIEW_STAGE=6_final`` from 01:45 UTC, eight threads); the detailed
 route's record follows when it ends.
+
+Detailed route and the repair stage's start
+-------------------------------------------
+
+The detailed route (``logs/5_2_route.log``, eight threads, 01:45 to 02:59 UTC) took 3,806 s (R027: 9,251 s on the
+earlier machine) over five passes::
+
+    [INFO DRT-0199]   Number of violations = 23119, 6328, 4984, 177, 17
+    route: 17 router violations, 0 antenna violations
+
+On the route's extraction (``reports/5_3_fix_routed.timing.txt``, the repair stage's first report)::
+
+                         R027 (scalar views)   R032
+    slow_setup_wns         -96.0                -131.1
+    setup_tns                                   -3,558.8, 138 endpoints
+    fast_hold_wns          -15.1                 -14.6
+
+The worst endpoints (``reports/5_3_fix_routed.setup_ends.txt``) are northern lanes' pins and the request slot::
+
+    u_lane7/fill_slot[1]   -131.14      u_lane1/fill_valid     -109.92
+    u_lane7/cfg_base[3]    -125.39      u_lane1/fill_slot[5]   -108.25
+    u_lane7/fill_slot[5]   -117.99      u_lane5/fill_slot[3]    -99.37
+    u_lane7/cfg_base[9]    -117.35      request_slot[1]_reg/D   -90.27
+
+Of the worst 20, 14 end at northern lanes' pins (u_lane1, 3, 5, 7). At ``u_lane1/fill_valid`` the path is
+``response_select[49]_reg`` through six gates of the response router (500 ps, BUFx2 drivers of 7 and 8 loads at
+112 ps of slew) and 240 ps of repeated wire to the pin, which it reaches with 227.5 ps of slew; the lane's table asks
+111.9 ps of setup there. These are the paths that flat timing read at up to -74.6 ps on R030's top, now seen by the
+flow itself. The repair stage's setup repair took the worst to -53.9 ps (``u_lane1/fill_valid``, 5 endpoints left,
+726 cells resized, 170 widened) and its route was running at this record's landing; its outcome and the closure
+stage are not in this record.
+
+Next, from these paths: the response router's fan-out to the northern lanes' ``fill_valid`` and ``fill_slot``
+(drive and depth of its logic before the long wire), and ``cfg_base``, which reaches the northern row in one cycle
+from one top register.
