@@ -131,8 +131,9 @@ Hand-off views
 The hand-off for each level (``pfu_lane`` and ``obelisk_pfu``) is GDS, LEF, Liberty at the slow, typical and fast
 corners, the netlist, SPEF at each corner and the SDC of each mode, built by ``make handoff`` after the kit-update
 ECO (doc/eco.rst). The state of sign-off for each level is given in the README and in signoff/pending. At this
-commit the lane is signed off (R020, SIGNOFF PASS) and the top is not: its sign-off run after the closure stage
-(R030) passes 25 checks and misses one hold endpoint by 1.44 ps, 16 clock pins over the slew limit and six slew
-pins. Timing at the lanes' inputs rests on the lane's timing views, which take each input's constraint at a 14 to
-23 ps slew; flat timing reads up to 74.6 ps less setup slack there (R030), so those paths are not signed off. No
+commit the lane is signed off (R031, SIGNOFF PASS on its rebuilt database) and the top is not: it is being built
+again over the lane's views with slew tables, whose detailed route reads -131.1 ps of setup at SS at the northern
+lanes' pins (R032). The lane's Liberty views give each input's setup and hold as a table over the pin's slew (10 to
+320 ps) and the clock pin's (10 and 80 ps), with the lane's derates; the top's SDC holds the lane pins to 320 ps,
+the tables' last point. The clock-to-output arcs are write_timing_model's, at zero slew on the clock pin. No
 hand-off view is final yet, since the hand-off follows the kit-update ECO.

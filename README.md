@@ -16,26 +16,25 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Figures come from the run or commit named beside them (records in [runs/](runs/README.rst)). The lane's figures
-come from its database built by the flow of commit 1c26c0c and that database's sign-off run (R020); builds of every
-lane stage from synthesis on an empty build folder at commits 63eb2d4 (R023) and 32c068f (R025) give the same layout,
-and the GDS of the second build passes a whole sign-off run of its own with the same figures (R029). The top's
-figures come from its route on the new floorplan (R026 and R027, flow of commit c0a2d74) with its repair stage
-(flow of commit 889d269) and its closure stage (two rounds and threshold-voltage swaps, flow of commit ff024a6), and
-the whole sign-off run of that database (R030); R029 is the sign-off run of the repair stage alone and R008 the top's
-first routed pass on the old floorplan. The lane's kit-update ECO figures come from R028 (commit 9493660). **The lane
-is signed off**: SIGNOFF PASS with 28 checks, setup +36.3 ps at SS, hold +9.8 ps, VSS drop 0.41%, no router marker
-and clean DRC and LVS (R020, again on the rebuilt lane in R029). **The top is not signed off.** Its whole sign-off run
-after the closure stage (R030) passes 25 checks, among them equiv, rtl, structure, macros, routing, DRC, LVS, IR drop
-and the levels check, meets setup (+8.6 ps at SS) and port skew at every corner, and misses on one hold endpoint
-(-1.44 ps at FF at lane 2's `fill_data[162]`), 16 clock pins over the 60 ps slew limit at TT (116.4 ps at the request
-tag's registers) and six pins over the 320 ps slew limit at SS (worst 342.7 ps). The project's flat timing check reads
--74.6 ps of setup and -4.3 ps of hold at the lanes' inputs, which the lane's timing views do not show (R030).
+come from its database built from synthesis on an empty build folder by the flow of commit 17a4b23 and that
+database's sign-off run (R031); R020 (flow of commit 1c26c0c) and its rebuilds R023 and R025 gave an earlier layout,
+since their repair stage ran on a SPEF without the memory tree's nets. The lane's timing views carry setup and hold
+tables over the input's and the clock pin's slew with the lane's derates (commit 44a9d68, R031). The top is being
+built again over those views (R032: global route and detailed route, commit 44a9d68); its last whole sign-off run
+(R030) was on a database over the lane's earlier scalar views, built by the flow of commit ff024a6, and R029 and R008
+are earlier ones. **The lane is signed off**: SIGNOFF PASS with 28 checks, setup +36.2 ps at SS, hold +9.8 ps, VSS
+drop 0.41%, no router marker and clean DRC and LVS (R031). **The top is not signed off.** Over the scalar views its
+sign-off run after the closure stage (R030) passed 25 checks and met setup (+8.6 ps at SS), while the project's flat
+timing check read -74.6 ps of setup at the northern lanes' pins, which those views did not show. Over the views
+with slew tables the flow sees those paths: the rebuilt top's global route reads -4.4 ps at SS on one endpoint and
+its detailed route -131.1 ps on 138 endpoints, 14 of the worst 20 at northern lanes' pins (R032); its repair and
+closure stages and its sign-off have not run to the end.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.3 ps at SS (sign-off, R020, R029); top +8.6 ps at SS (sign-off after the closure stage, R030); -2.95 ps after the repair stage (R029); -425.9 ps on the first routed pass (R008); flat timing -74.6 ps at the lanes' inputs (R030) | R020, R030, R029, R008 |
-| setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.3 ps (R020); top not met (+8.6 ps, R030) | R020, R030 |
-| hold at SS and FF | met | lane +9.8 ps (sign-off, R020, R029); top -1.44 ps at FF on 1 of 20,470 endpoints at lane 2's inputs (sign-off after the closure stage, R030); -15.3 ps on 3 after the repair stage (R029); -154.2 ps at FF on the first routed pass (R008); flat timing -4.3 ps at FF (R030) | R020, R030, R029, R008 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.2 ps at SS (sign-off, R031); top over the slew-table views -4.4 ps at global route and -131.1 ps on the detailed route's extraction (R032); over the scalar views +8.6 ps at SS (sign-off after the closure stage, R030); -2.95 ps after the repair stage (R029); -425.9 ps on the first routed pass (R008); flat timing -74.6 ps at the lanes' inputs (R030) | R031, R032, R030, R029, R008 |
+| setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.2 ps (R031); top not met (-131.1 ps on the rebuilt top's route, R032; +8.6 ps over the scalar views, R030) | R031, R032, R030 |
+| hold at SS and FF | met | lane +9.8 ps (sign-off, R031); top over the slew-table views +8.5 ps at FF at global route, -14.6 ps on the detailed route's extraction (R032); over the scalar views -1.44 ps at FF on 1 of 20,470 endpoints at lane 2's inputs (sign-off after the closure stage, R030); -15.3 ps on 3 after the repair stage (R029); -154.2 ps at FF on the first routed pass (R008); flat timing -4.3 ps at FF (R030) | R031, R032, R030, R029, R008 |
 | sustained throughput | at least 7.0 elements a cycle | 7.909 | bench `+test=workload`, commit 9e94643 |
 | resident throughput | 8 elements a cycle | 8.000 | bench `+test=resident`, commit 9e94643 |
 | fill to element | at most 7 cycles | 6 | bench `+test=latency`, commit 9e94643 |
@@ -48,7 +47,7 @@ tag's registers) and six pins over the 320 ps slew limit at SS (worst 342.7 ps).
 | coverage | 90% of lines and branches | top 99.65% and 99.58%, lane 100% and 100% | `signoff --only coverage`, commit 9ab0b29 |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 20, lane 30 and 19 | `signoff --only mutants`, commit 3c852d3; lane also R007 |
 | SLVT share | at most 35% of cells | lane 0.3% (routed, R020), top 2.3% (routed and closed, R030) | R020, R030 |
-| static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane VDD 0.40%, VSS 0.41% (sign-off, R020, R029); top VDD 1.602% (11.2 mV at u_lane6), VSS 1.719% (12.0 mV at u_lane1) at sign-off with 423.85 mW (R030; R029 read 0.477% and 0.544%); summed by the project's targets check on R030: VDD 1.998%, VSS 2.125% against 2.5%; R008: 9.68% and 38.5% with VDD-to-VSS shorts | R020, R030, R029, R008 |
+| static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane VDD 0.40%, VSS 0.41% (sign-off, R031); top VDD 1.602% (11.2 mV at u_lane6), VSS 1.719% (12.0 mV at u_lane1) at sign-off with 423.85 mW (R030; R029 read 0.477% and 0.544%); summed by the project's targets check on R030: VDD 1.998%, VSS 2.125% against 2.5%; R008: 9.68% and 38.5% with VDD-to-VSS shorts | R020, R030, R029, R008 |
 | kit update ECO | at most 10% of cells changed | lane 9.35% (2,328 of 24,898) on the frozen lane, routed to one router marker, no banned cell, sign-off setup +33.3 ps and hold +11.5 ps, 129 pins over the slew limit (R028, not signed off); 9.45% on R023's database, whose route stalled at 514 markers (R025); top's replacement plan 9.90%, not run | R028, R025 |
 
 ## What is closed and what is open
@@ -73,8 +72,14 @@ from the routed database with that pin's net unwired (`flow/fix_loop.sh`), and t
 `flow/pfu_lane/fix_unwire.txt`. On R009's route it ends with no marker (R020, 6,201 s on eight threads), and the
 lane's whole sign-off run gives SIGNOFF PASS (R020). Built from synthesis on an empty build folder at commit
 63eb2d4, every stage repeats R020's figures and its layout picture byte for byte, and sign-off passes again (R023,
-93 minutes to the final stage). The lane's stamps of its global and detailed route were written
-again by hand after the top-only changes of `flow/route.tcl` (commits effde10, 2c6bd6d), as recorded in R020.
+93 minutes to the final stage). Built again from synthesis on a new machine's empty build folder at commit 17a4b23
+(R031), the repair stage runs for the first time on a SPEF with the memory tree's nets (commit 889d269): it routes
+62 nets again where R023 routed 454, the layout differs, and the new database passes a whole sign-off run of its
+own (SIGNOFF PASS, setup +36.2 ps, hold +9.8 ps, R031). The lane's timing views are written with setup and hold
+tables over the input's slew (10 to 320 ps) and the clock pin's (10 and 80 ps), measured with the lane's derates
+(`flow/view_checks.tcl`, `flow/view_tables.py`); their point without derates at zero slew repeats
+write_timing_model's value at every one of 3,328 arcs within 0.00033 ps, and `make view-tables-fault` shows the
+writer stopping on a shifted value, a missing point and a garbled line (R031).
 
 Top: on the new floorplan (R016) the top has a 50.76 um strip, a 320 ps slew limit at the lane pins, a pin band
 without rows or M5 straps below every lane and a placed clock trunk with 16 taps; its port drivers move next to
@@ -87,8 +92,7 @@ slew, hold buffers, 10,360 nets routed again) ends with no router marker and no 
 faults were found and fixed on the way (commit 889d269, R027): nets named like an instance lost their parasitics in
 every SPEF that a stage read back, and cells widened by the setup repair were left overlapping. The lane's repair
 and final stamps were written again by hand for those flow changes and for the final stage's input (commits 889d269
-and 4099e9d, recorded in R027 and R029), so the lane's signed-off database stays as built; a clean build at this
-commit runs the lane's repair stage on a SPEF with its memory tree annotated, which has not been run.
+and 4099e9d, recorded in R027 and R029); the clean build of R031 has since run that stage on the annotated SPEF.
 
 The top's whole sign-off run on that route (R029) passes the review's items 1 (a clean route), 4 (IR drop), 5 and 6
 (equivalence and the scan port's drivers) and 7 (the lane's final views). Its misses: setup -2.95 ps at SS on
@@ -108,6 +112,14 @@ driver, since their whole path lies over a lane where no repeater can stand. The
 floorplan and trunk (doc/design_review.rst, F1 to F9) has F1, F4, F6, F7, F8 and F9 answered, F3 partly, F2
 (overflow) and F5 (routed clock slew) open.
 
+Over the lane's views with slew tables the top was built again from synthesis (R032, commit 44a9d68). Its global
+route with the same two repair rounds misses one endpoint by 4.4 ps (`u_lane7/fill_valid`, 169.7 ps of slew at the
+pin, where the table asks 117.8 ps of setup) with the same two single-track overflows; its detailed route (3,806 s,
+17 markers) reads -131.1 ps at SS on 138 endpoints on its extraction, 14 of the worst 20 at the northern lanes'
+`fill_valid`, `fill_slot` and `cfg_base` pins, and -14.6 ps of hold at FF. These are the paths that flat timing had
+read on R030's top. The repair stage's setup repair takes the worst to -53.9 ps; that stage's route, the closure
+stage and sign-off had not ended at this commit.
+
 The project's checks: on R029's routed top scan shift through all 36 chains and the four-state reset check pass
 (R029; not run again on R030's database). Flat timing now sets its port budgets over the lane's views as sign-off
 does (the flat netlist's mean clock arrival had taken in the lanes' own registers, 100 ps later), and reads -74.6 ps
@@ -116,8 +128,11 @@ own 14 to 23 ps input slew, while the top brings up to 290 ps to the northern la
 cells then take up to 93 ps more (R030, doc/plan.rst). The targets check passes every item, the IR sum among them
 (R030).
 
-Open: the top's last hold endpoint (-1.44 ps), the request tag's clock-pin slew and six slew pins at sign-off (R030); a slew
-budget at the lanes' pins in the views and the top's SDC, for flat timing; zero global-route overflow at the top (two single tracks); the top's 25 ps
+Open: the top over the slew-table views (R032): setup at the northern lanes' pins (-131.1 ps on the detailed
+route, -53.9 ps after the repair stage's setup repair), its repair and closure stages, sign-off and flat timing;
+the response router's logic before the long wire to those pins and the one-cycle `cfg_base` path to the northern
+row are where the misses lie; from R030 over the scalar views, the last hold endpoint (-1.44 ps), the request tag's
+clock-pin slew and six slew pins at sign-off; zero global-route overflow at the top (two single tracks); the top's 25 ps
 setup margin at SS; the scan feedthrough to the far lanes, whose wire took 592 ps against a 400 ps budget on one
 route (R021); the flat-timing misses above; the top's kit-update ECO and the hand-off views, which `make handoff`
 builds only after the ECO of both levels. The lane's ECO on its frozen database (R028) opens every net whose M1 or
