@@ -58,8 +58,12 @@ is given by one variable, ``ECO_LANE_START`` and ``ECO_TOP_START`` (a folder hol
        or within two sites of it (``eco/crossing.py``, in a session of its own, since the Tcl API has no wire shape
        iterator); it fails if an opened net has no guides
    * - ``eco/route.tcl``
-     - the detailed route with the level's settings, up to the repair stage's last iteration (8), on the database in
-       which only the opened nets keep their global-route guides. A net that keeps its frozen wires has no guides and
+     - the detailed route with the level's settings, up to the repair stage's last iteration (8). On the lane
+       (``ECO_ROUTE_SCOPE = all``, mk/eco.mk) every signal net loses its wires and is routed again in its guides, of
+       which only the changed nets' are new from the global route's update, so the global route stays incremental and
+       the detailed route is made again in full: with the frozen wires kept the route took 14,451 s on six threads to
+       one marker (R028), routed in full 4,750 s to two (R033). The top keeps its frozen wires (``opened``), as
+       follows. In that scope only the opened nets keep their global-route guides. A net that keeps its frozen wires has no guides and
        cannot be moved by the router, which is why a new cell's pins under such a wire once held 514 markers (R025).
        A marker left on a frozen net's wire stops the route with status 3, and ``flow/fix_loop.sh`` starts it again
        from ``eco_placed.odb`` (which keeps every guide) with those nets opened too. Every net of the clock tree's
@@ -77,7 +81,9 @@ is given by one variable, ``ECO_LANE_START`` and ``ECO_TOP_START`` (a folder hol
        that route's extraction, and threshold-voltage swaps for setup. The ECO's route had lengthened nets that its
        repair at placement had met: 129 pins over the slew limit at SS at sign-off (R028). The flow's repair stage
        (``flow/fix.tcl``), run there first, took one drive step a pin, left 59 pins over on the flow's extraction,
-       and its route of 715 nets had not converged after three passes (R029)
+       and its route of 715 nets had not converged after three passes (R029). On the lane the closure round routes
+       every signal net again in its guides too (``CLOSE_ROUTE_SCOPE = all``): with the other wires kept its route
+       took 11,276 s to one M2 short that a route of its two nets did not clear (R030)
    * - ``flow/finish.tcl``
      - the flow's final stage: fill, netlist, extraction with the updated rules, GDS
    * - record
