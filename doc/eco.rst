@@ -110,6 +110,8 @@ long and as much memory as a route of the whole lane and was stopped (runs/R014-
 database it ran to the end, but its route stalled at 514 markers, so that database is not clean
 (runs/R025-lane-eco-route-opened-nets.rst). On the frozen lane, with the tree's nets opened too, the route ends with
 one marker, a spacing of the tree's own rule to VDD on a net that it routed itself (runs/R028-lane-eco-route-tree-nets-opened.rst).
+On R031's frozen lane, with every signal net routed again in its guides in the route and in the closure round, the
+ECO ends with no router marker in 3 h 33 min on six threads (runs/R033-lane-eco-routed-in-full.rst).
 
 .. list-table:: Changed instances
    :header-rows: 1
@@ -139,6 +141,12 @@ one marker, a spacing of the tree's own rule to VDD on a net that it routed itse
      - 1,173
      - 18
      - 2,328 of 24,898, 9.35% (R028)
+   * - ``pfu_lane``, on R031's frozen lane, every net routed again in its guides, no router marker
+     - 1,137
+     - 0
+     - 1,168
+     - 18
+     - 2,323 of 24,865, 9.34% (R033)
    * - ``obelisk_pfu``
      - not yet run
      - not yet run
@@ -194,6 +202,19 @@ the old kit. Under the updated kit they come from the flow's extraction with the
      - +11.5
      - R028, final stage's flow extraction with the updated rules (sign-off under ``signoff/pfu_lane_eco.toml``: setup
        +33.3 at SS, hold +25.4 at SS and +11.5 at FF; fails on 129 pins over the slew limit, not signed off)
+   * - ``pfu_lane``, frozen (R031), old kit
+     - +36.2
+     - +221.3
+     - +17.3
+     - +9.8
+     - R031, sign-off
+   * - ``pfu_lane``, after the ECO, routed in full, no router marker
+     - +33.5
+     - +218.5
+     - +22.4
+     - +10.6
+     - R033, final stage's flow extraction with the updated rules (sign-off under ``signoff/pfu_lane_eco.toml``:
+       SIGNOFF PASS, setup +26.1 at SS, hold +10.6 at FF)
    * - ``obelisk_pfu``, frozen, old kit
      - -425.9
      - +167.8

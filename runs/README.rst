@@ -488,3 +488,13 @@ area is standard-cell area in um2.
      - 2 gcells, one track each
      - 
      - 39,754 cells
+   * - R033
+     - 44a9d68, 5bce599
+     - pfu_lane
+     - kit-update ECO on R031's frozen lane with every signal net routed again in its guides (route 4,750 s to 2 markers; closure round: 1 drive up, 1 repeater, 0 markers in 5,455 s); 9.34% of cells changed, no banned cell, no macro moved; whole sign-off run under signoff/pfu_lane_eco.toml (see the record)
+     - +33.5 (flow extraction, updated rules)
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0 router markers
+     - 2,323 of 24,865 cells changed

@@ -42,16 +42,16 @@ pfu_lane_eco,bench_resident_elements_per_cycle,8
 pfu_lane_eco,bench_sustained_elements_per_cycle,7.909
 pfu_lane_eco,bench_workload_end_ns,23579.4
 pfu_lane_eco,bench_workload_start_ns,57.036
-pfu_lane_eco,cell_area_um2,4296.32
+pfu_lane_eco,cell_area_um2,4293.31
 pfu_lane_eco,core_area_um2,13753.3
 pfu_lane_eco,die_area_um2,14265.5
-pfu_lane_eco,eco_changed_fraction,0.0935015
+pfu_lane_eco,eco_changed_fraction,0.0934245
 pfu_lane_eco,excepted_endpoints,0
 pfu_lane_eco,exceptions,1
-pfu_lane_eco,hold_slack_ns,0.011455
+pfu_lane_eco,hold_slack_ns,0.010617
 pfu_lane_eco,period_ns,1.176
-pfu_lane_eco,power_mw,50.2894
-pfu_lane_eco,setup_slack_ns,0.033346
+pfu_lane_eco,power_mw,50.2824
+pfu_lane_eco,setup_slack_ns,0.026091
 pfu_lane_eco,synth_cells,20440
 pfu_lane_eco,timed_endpoints,31678
-pfu_lane_eco,wire_length_um,245658
+pfu_lane_eco,wire_length_um,242023

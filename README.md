@@ -22,7 +22,8 @@ since their repair stage ran on a SPEF without the memory tree's nets. The lane'
 tables over the input's and the clock pin's slew with the lane's derates (commit 44a9d68, R031). The top is being
 built again over those views (R032: global route and detailed route, commit 44a9d68); its last whole sign-off run
 (R030) was on a database over the lane's earlier scalar views, built by the flow of commit ff024a6, and R029 and R008
-are earlier ones. **The lane is signed off**: SIGNOFF PASS with 28 checks, setup +36.2 ps at SS, hold +9.8 ps, VSS
+are earlier ones. The lane's kit-update ECO figures come from R033 (commits 44a9d68 and 5bce599, on R031's
+lane). **The lane is signed off**: SIGNOFF PASS with 28 checks, setup +36.2 ps at SS, hold +9.8 ps, VSS
 drop 0.41%, no router marker and clean DRC and LVS (R031). **The top is not signed off.** Over the scalar views its
 sign-off run after the closure stage (R030) passed 25 checks and met setup (+8.6 ps at SS), while the project's flat
 timing check read -74.6 ps of setup at the northern lanes' pins, which those views did not show. Over the views
@@ -48,7 +49,7 @@ closure stages and its sign-off have not run to the end.
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 20, lane 30 and 19 | `signoff --only mutants`, commit 3c852d3; lane also R007 |
 | SLVT share | at most 35% of cells | lane 0.3% (routed, R020), top 2.3% (routed and closed, R030) | R020, R030 |
 | static IR drop | 0.5% lane, 2.0% top, 2.5% summed | lane VDD 0.40%, VSS 0.41% (sign-off, R031); top VDD 1.602% (11.2 mV at u_lane6), VSS 1.719% (12.0 mV at u_lane1) at sign-off with 423.85 mW (R030; R029 read 0.477% and 0.544%); summed by the project's targets check on R030: VDD 1.998%, VSS 2.125% against 2.5%; R008: 9.68% and 38.5% with VDD-to-VSS shorts | R020, R030, R029, R008 |
-| kit update ECO | at most 10% of cells changed | lane 9.35% (2,328 of 24,898) on the frozen lane, routed to one router marker, no banned cell, sign-off setup +33.3 ps and hold +11.5 ps, 129 pins over the slew limit (R028, not signed off); 9.45% on R023's database, whose route stalled at 514 markers (R025); top's replacement plan 9.90%, not run | R028, R025 |
+| kit update ECO | at most 10% of cells changed | lane 9.34% (2,323 of 24,865) on R031's frozen lane, every net routed again in its guides, no router marker, no banned cell, no macro moved, setup +33.5 ps at SS and hold +10.6 ps at FF on the flow's extraction with the updated rules, sign-off setup +26.1 ps and hold +10.6 ps, SIGNOFF PASS under `signoff/pfu_lane_eco.toml` (R033); 9.35% with one router marker and 129 slew pins (R028); top's replacement plan 9.90%, not run | R033, R028 |
 
 ## What is closed and what is open
 
@@ -135,13 +136,16 @@ row are where the misses lie; from R030 over the scalar views, the last hold end
 clock-pin slew and six slew pins at sign-off; zero global-route overflow at the top (two single tracks); the top's 25 ps
 setup margin at SS; the scan feedthrough to the far lanes, whose wire took 592 ps against a 400 ps budget on one
 route (R021); the flat-timing misses above; the top's kit-update ECO and the hand-off views, which `make handoff`
-builds only after the ECO of both levels. The lane's ECO on its frozen database (R028) opens every net whose M1 or
+builds only after the ECO of both levels. The lane's ECO on R031's frozen lane routes every signal net again in its
+guides, in its route and in its closure round, since with the frozen wires kept both stalled on one marker (R028,
+R030): it ends with no router marker after 3 h 33 min on six threads, changes 9.34% of the cells and leaves no banned
+cell, and its whole sign-off run under `signoff/pfu_lane_eco.toml` gives SIGNOFF PASS with 30 checks (setup
++26.1 ps at SS, hold +10.6 ps at FF; **the lane's ECO is signed off**, R033). Before that, the lane's ECO on its frozen database (R028) opened every net whose M1 or
 M2 wire lies over a changed cell and every net of the clock tree's non-default rule, whose kept wires had stalled
 the route at 400 markers against the rails; it routes to one marker (M2 spacing of a tree net to VDD under the
 tree's own rule), changes 9.35% of the cells, leaves no banned cell and meets timing with the updated rules (sign-off
 setup +33.3 ps at SS, hold +11.5 ps at FF), and its sign-off run under `signoff/pfu_lane_eco.toml` passes 28 checks
-and fails electrical (129 pins over the 320 ps slew limit at SS, worst 455.5 ps): **the lane's ECO is not signed
-off** (R028). The flow's repair stage, run on it first, took one drive step a pin and left 59 pins over, and its
+and failed electrical (129 pins over the 320 ps slew limit at SS, worst 455.5 ps, R028). The flow's repair stage, run on it first, took one drive step a pin and left 59 pins over, and its
 route had not converged after three passes; the ECO now runs the closure stage instead (R029), whose route ends on
 one M2 short, and a route of its two nets again did not converge and was stopped (R030). Three mutants survive
 the bench, for reasons given in doc/plan.rst. Every open item stands in [signoff/pending](signoff/pending) with its
