@@ -28,8 +28,9 @@ the pins inside the clock uncertainty of the SDC. In scan shift both clock ports
 Inside the block ``clk`` runs from its pin on the west edge along a placed trunk in the strip to 16 taps, and the
 lanes take their branches from the same trunk. ``aclk`` has a tree of its own. The insertion delay from the pin to the registers' clock pins is
 below. ``aclk``'s tree is matched to ``clk``'s at the fast corner on the registers where ``aclk`` data enter the
-``clk`` domain, so at the slow corner ``aclk`` arrives about 60 ps after ``clk``. The chip's clock tree should
-treat each pin as a sink with the latency at its corner.
+``clk`` domain, so at the slow corner ``aclk`` arrives about 60 ps after ``clk``. The chip's clock tree balances the
+``clk`` and ``aclk`` pins to each other as above, and uses the latencies below only to balance the block against
+other sinks of the same clock.
 
 .. list-table:: Clock latency from the pin to the top's registers (runs/R016, clock tree stage, placement parasitics)
    :header-rows: 1
@@ -55,8 +56,10 @@ Resets
 ======
 
 ``rst_n`` and ``aresetn`` are active low and asynchronous at the pin. Hold ``rst_n`` low at least 8 ``clk`` cycles and
-``aresetn`` at least 4 ``aclk`` cycles. Asserting both together is the power-on reset. Each reset may also be asserted
-alone, with the outcome given in doc/interface.rst, Resets.
+``aresetn`` at least 4 ``aclk`` cycles. Asserting both together is the power-on reset, and its two pins may be
+released in either order. Each reset may also be asserted alone, with the outcome given in doc/interface.rst, Resets,
+but only after the other reset has ended and its logic has left reset, as counted there. The two pins are low
+together only in a power-on reset.
 
 An AXI reset withdraws ``axi_bvalid`` and ``axi_rvalid`` with the ready signals within two ``aclk`` edges, so a
 response still waiting for its ready is lost. The AXI manager must be reset with the slave. A core reset withdraws

@@ -184,11 +184,10 @@ Lane k delivers on ``elem_valid[k]``, ``elem_ready[k]`` and ``elem_data[32k+31:3
 exactly one element. A lane's elements leave in the order in which that lane's transfers were accepted, and within a
 transfer in index order 0 to 7. There is no order between lanes.
 
-The element for index i is the 32-bit word at byte address ``A = (base + 4 * i) mod 2^48``, where ``base`` is the
-base address copied when the kernel started. Memory is little-endian, so bits 7:0 of the element are the byte at A
-and bits 31:24 the byte at A + 3. In terms of the line, the element is word ``(A >> 2) & 15`` of line ``A >> 6``,
-that is ``noc_rsp_data[32e+31:32e]`` with e = ``(A >> 2) & 15``. Base bits 1:0 never change the element, because
-``4 * i`` has its low two bits clear.
+The element for index i is the aligned 32-bit word that holds byte ``A = (base + 4 * i) mod 2^48``, where ``base``
+is the base address copied when the kernel started: word ``(A >> 2) & 15`` of line ``A >> 6``, that is
+``noc_rsp_data[32e+31:32e]`` with e = ``(A >> 2) & 15``. Memory is little-endian, so bits 7:0 of the element are the
+byte at ``A & ~3`` and bits 31:24 the byte at ``(A & ~3) + 3``. Base bits 1:0 are ignored.
 
 ``elem_ready`` may stay low for any time. The lane then stops after four elements in the top's buffer, and the
 stall spreads back to the index stream.
@@ -206,7 +205,8 @@ with its own response.
 
 A tag is in one of four states: free, issued (in the request register, not yet taken), outstanding (taken, response
 not yet received) and draining (outstanding at a core reset). A free tag is chosen by find-first, the lowest number
-first. A tag freed by a response in cycle 0 can appear on ``noc_req_tag`` from cycle 2 at the earliest.
+first. A request that appears in cycle n carries the lowest tag free in cycle n - 1. A tag whose response is at the
+pins in cycle 0 is free from cycle 2, so it can appear from cycle 3.
 
 Coalescer order
 ---------------
@@ -326,16 +326,21 @@ Bits not listed read 0. k runs from 0 to 7.
 
 - ``idle`` is 1 when the core is not running a kernel and ``enable`` is low, every lane's count of indices sent
   minus elements delivered is zero, the distributor and coalescer are empty and no tag is issued or outstanding.
-  Draining tags do not clear it. It follows the state a few cycles late and reads 0 while ``rst_n`` is asserted.
+  Draining tags do not clear it. It reads 0 while ``rst_n`` is asserted.
 - ``tag_error`` is set by a response whose tag is free or issued. It is cleared only by writing 1 or by a power-on
   reset. Neither reset alone clears it.
 - ``draining`` is 1 while any tag is in the drain vector.
+- ``idle``, ``tag_error``, ``draining`` and TAGS follow the port events that change them within three ``clk``
+  cycles. A read returns their value at some ``clk`` edge between the address handshake and the data beat, as for
+  the counters.
 - A lane's lookup hits when its line is among the lines of that lane's last 48 allocations since the kernel
   started (``WINDOW_DEPTH``), and otherwise misses and allocates. Every accepted index is one lookup, so HITS_k plus
   MISSES_k counts the indices that lane k has processed.
 - STALLS_k counts the cycles in which lane k's window stage holds an index and cannot complete it. That happens only
-  while the lane's pending queue is full (512 indices waiting for their elements), or for a miss while the lane's
-  next slot is still in use or its four-entry miss queue is full (doc/plan.rst, Lane partition).
+  while the lane's pending queue is full (512 entries not yet fetched from its memory, the one in stage W+1
+  included; the head buffer and head register hold 6 to 9 more, so 518 to 521 indices wait in the lane), or for a
+  miss while the lane's next slot is still in use or its four-entry miss queue is full (doc/plan.rst, Lane
+  partition).
 - The counters run on ``clk``, count every event, wrap at 2\ :sup:`32` and are cleared by the core reset, not by a
   kernel start or the AXI reset. A read returns the counter's value at some ``clk`` edge between the address
   handshake and the data beat, so the testbench compares counters once the traffic has stopped.
@@ -348,9 +353,11 @@ A kernel starts when ``enable`` rises, as seen in the ``clk`` domain. ``idx_read
 count is zero and the distributor holds nothing. The core then copies BASE, raises ``cfg_enable`` to every lane and
 accepts indices from the next cycle.
 
-When ``enable`` falls, ``idx_ready`` falls and the core takes no new transfer. Every transfer already taken is
-completed with the base of its kernel, and all its elements are delivered. The software reads ``idle`` before it
-changes the vector or the base.
+When ``enable`` falls the core takes no new transfer. The last transfer can be taken at the second ``clk`` edge after
+the edge at which ``axi_bvalid`` of the clearing write rises, and ``idx_ready`` is low from that cycle. After an AXI
+reset the last transfer can be taken at ``clk`` edge 8 counted from its ``aclk`` edge 0 (Resets). Every transfer
+already taken is completed with the base of its kernel, and all its elements are delivered. The software reads
+``idle`` before it changes the vector or the base.
 
 If ``enable`` rises again before the drain is over, the new kernel waits for the drain as above. After a core reset
 alone with ``enable`` still set, the core starts a new kernel as if ``enable`` had just risen.
@@ -393,7 +400,8 @@ Where requests meet
    * - next slot still in use
      - allocation in that lane stalls until the slot's use count is zero
    * - ``enable`` rises
-     - the kernel starts once every lane has drained, with the BASE value at that moment
+     - the kernel starts once every lane has drained. It takes every BASE write whose ``axi_bvalid`` rises at least
+       two ``clk`` edges before ``idx_ready`` rises. A later write belongs to the next kernel
    * - ``enable`` falls
      - transfers already taken complete with their kernel's base, ``idx_ready`` stays low
    * - ``enable`` rises during a drain
@@ -406,6 +414,14 @@ Where requests meet
      - it is taken normally: tag freed, credit returned, the fill lost with the lane's state
    * - a request taken at the edge on which a core reset takes effect
      - its tag is outstanding and moves to the drain vector
+   * - a response with the tag of the request in the request register, at the pins in the cycle in which
+       ``noc_req_valid && noc_req_ready`` takes that request
+     - the tag counts as outstanding at that edge: the response's line is written into the owner's slot and the tag
+       is freed. The read's own response later finds the tag free and sets ``tag_error``. One cycle earlier the
+       response meets an issued tag and is dropped with ``tag_error``
+   * - a write of 1 to ``tag_error`` against a response with a free or issued tag
+     - a response at the pins before the cycle in which ``axi_bvalid`` of the write rises is cleared by the write. A
+       response from that cycle on leaves ``tag_error`` set
 
 Resets
 ======
@@ -413,15 +429,21 @@ Resets
 A reset pin is asynchronous and passes a two-flop synchronizer, so the block acts on it a few cycles late. Counted
 from edge 0, the first ``clk`` edge that samples ``rst_n`` low, the core reset has taken effect by edge 4. From cycle
 4 until it ends, ``idx_ready``, ``noc_req_valid`` and ``elem_valid`` are low. Transfers in cycles 0 to 3 count as
-before the reset. The logic leaves reset no earlier than edge 4 after the first edge that samples ``rst_n`` high.
+before the reset. Counted from the first ``clk`` edge that samples ``rst_n`` high, ``idx_ready``, ``noc_req_valid``
+and ``elem_valid`` stay low through cycle 3, and the core logic runs from edge 4.
 
 ``aresetn`` acts in the same way on ``aclk`` within two edges. Counted from ``aclk`` edge 0, the first ``aclk`` edge
 that samples ``aresetn`` low, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are
-low from ``aclk`` cycle 2 until the reset ends. A response still waiting for its ready is withdrawn and lost. The AXI
-logic leaves reset no earlier than ``aclk`` edge 3 after the first ``aclk`` edge that samples ``aresetn`` high.
+low from ``aclk`` cycle 2 until the reset ends. A response still waiting for its ready is withdrawn and lost. Counted
+from the first ``aclk`` edge that samples ``aresetn`` high, the AXI ready signals stay low through ``aclk`` cycle 2 and
+can rise in ``aclk`` cycle 3.
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles and ``aresetn`` for at least 4 ``aclk`` cycles. A power-on
-reset holds both low together for at least 8 ``clk`` cycles.
+reset holds both low together for at least 8 ``clk`` cycles, and its two pins may be released in either order, with
+the initial credits counted from the release of ``rst_n``. A reset alone starts only after the other reset has ended
+and its logic has left reset: ``rst_n`` may first be sampled low from ``aclk`` edge 3 after the first ``aclk`` edge
+that samples ``aresetn`` high, and ``aresetn`` from ``clk`` edge 4 after the first ``clk`` edge that samples ``rst_n``
+high. The two are low together only in a power-on reset.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +516,8 @@ Lane pins
 =========
 
 This is the integration view of ``pfu_lane``. Every output is registered at the pin and every input is registered
-at the pin. Flow control uses credits, each standing for one entry of the receiver.
+at the pin. Flow control uses credits, each standing for one entry of the receiver. A returned credit may be used
+from the cycle after its pulse.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +538,7 @@ at the pin. Flow control uses credits, each standing for one entry of the receiv
    * - ``fill_valid``
      - in
      - 1
-     - fill for this lane, always accepted
+     - fill for this lane, always accepted, in any cycle after the top has taken the miss that allocated its slot
    * - ``fill_slot``
      - in
      - 7
@@ -527,7 +550,7 @@ at the pin. Flow control uses credits, each standing for one entry of the receiv
    * - ``idx_valid``
      - in
      - 1
-     - one 256-bit entry this cycle
+     - one 256-bit entry this cycle. May be high from the cycle in which ``cfg_enable`` rises
    * - ``idx_data``
      - in
      - 256
@@ -572,12 +595,14 @@ at the pin. Flow control uses credits, each standing for one entry of the receiv
    * - ``cfg_base``
      - in
      - 48
-     - base address of the kernel
+     - base address of the kernel, taken in the cycle after ``cfg_enable`` rises and steady while ``cfg_enable`` is
+       high
    * - ``evt_hit``, ``evt_miss``, ``evt_stall``
      - out
      - 1, 1, 1
      - one-cycle pulses: a lookup that hit, a lookup that missed and allocated, a cycle in which the window stage
-       held an index it could not complete
+       held an index it could not complete. All three are registered from stage W in the same cycle, so at most one
+       is high
 
 The top drives ``fill_data``, ``fill_slot``, ``idx_data``, ``cfg_base`` and ``cfg_enable`` to every lane, with one
 ``fill_valid`` and one ``idx_valid`` per lane.

@@ -67,7 +67,7 @@ Clocks and resets
 
 There is no synchronizer between ``clk`` and ``aclk``. The SDC states the 2:1 phase relation and every crossing is
 timed as an ordinary path with registers on both sides. The ``aclk`` tree gets a root delay so that its latency at
-the register block matches that of ``clk`` there.
+the register block matches that of ``clk`` there at FF. At SS ``aclk`` comes about 60 ps later (Clock trees).
 
 Both resets are asynchronous at the pin and pass a two-flop ``pfu_sync`` in their own clock domain. After that every
 register is reset synchronously, so scan needs no reset bypass. The core reset is registered once in the top beside
@@ -187,8 +187,10 @@ lines in a row while the top holds its request port, and without it the next mis
 (doc/protocol_models.rst, Findings). ``evt_stall`` marks every cycle in which stage W holds a lookup and stalls.
 
 The pending queue is the 1R1W 128x64 memory with four 16-bit entries a word (slot 7 bits, offset 4 bits, 5 spare),
-512 entries in all. Writes use the bit mask, one entry a cycle. Reads fetch a word ahead into a small head buffer,
-so a word is never read in the cycle in which it is written.
+512 entries in all. Writes use the bit mask, one entry a cycle. Reads fetch a word ahead into a head buffer of two
+words, so a word is never read in the cycle in which it is written. The room check of stage W counts the entries
+not yet fetched from the memory, the one in stage W+1 included, and finds the queue full at 512. The head buffer and
+the head register hold 6 to 9 more (doc/interface.rst, Registers, STALLS_k).
 
 The line buffer is eight single-port 128x64 banks. A fill reaches the lane's fill register at its pins, writes all
 eight banks at the slot address in the next cycle and sets the slot's filled bit at the edge that ends the write.
