@@ -190,7 +190,7 @@ The pending queue is the 1R1W 128x64 memory with four 16-bit entries a word (slo
 512 entries in all. Writes use the bit mask, one entry a cycle. Reads fetch a word ahead into a head buffer of two
 words, so a word is never read in the cycle in which it is written. The room check of stage W counts the entries
 not yet fetched from the memory, the one in stage W+1 included, and finds the queue full at 512. The head buffer and
-the head register hold 6 to 9 more (doc/interface.rst, Registers, STALLS_k).
+the head register are outside that count (doc/interface.rst, Registers, STALLS_k, gives the indices that wait).
 
 The line buffer is eight single-port 128x64 banks. A fill reaches the lane's fill register at its pins, writes all
 eight banks at the slot address in the next cycle and sets the slot's filled bit at the edge that ends the write.
