@@ -43,15 +43,7 @@ if {[llength $lines]} {
         error "eco route: no net $name, named by a marker of an earlier route"
       }
     } else {
-      # as in the repair stage (flow/fix.tcl): the name as the router wrote it, else without its escapes
-      set iterm [$block findITerm $line]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $line]]
-      }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco route: no net on $line, which had no access point"
-      }
-      set net [$iterm getNet]
+      set net [pin_net $block $line "eco route"]
     }
     if {$net ni $unwire} {
       lappend unwire $net

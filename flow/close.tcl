@@ -806,12 +806,9 @@ set unwire_file $out/$tag.unwire
 if {[file exists $unwire_file]} {
   set stream [open $unwire_file]
   foreach pin [split [string trim [read $stream]] "\n"] {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "close: no net on $pin, which has no access point"
-    }
-    if {[$iterm getNet] ni $reroute} {
-      lappend reroute [$iterm getNet]
+    set net [pin_net $block $pin close]
+    if {$net ni $reroute} {
+      lappend reroute $net
     }
   }
   close $stream

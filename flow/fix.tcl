@@ -387,20 +387,9 @@ proc read_pin_list {path} {
   return $pins
 }
 
-proc pin_net {block pin} {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "fix: no net on $pin, which has no access point"
-  }
-  return [$iterm getNet]
-}
-
 set unwire_file $out/5_3_fix.unwire
 foreach pin [concat [read_pin_list flow/$level/fix_unwire.txt] [read_pin_list $unwire_file]] {
-  set net [pin_net $block $pin]
+  set net [pin_net $block $pin fix]
   puts "fix: $pin had no access point in an earlier route, its net [$net getName] is routed again"
   if {$net ni $reroute} {
     lappend reroute $net

@@ -22,3 +22,21 @@ proc route_or_stop {unwire_file label args} {
   close $stream
   exit 3
 }
+
+# The net of a pin that a router message names. The router writes a name as it stands in the database, with the
+# escapes of its brackets (u_tag_tracker.owner_q\[75\]_reg/SE), which is how findITerm finds it; a name without its
+# escapes is looked up as well. A pin that neither form finds, or one without a net, stops the session. Used by the
+# repair stage (flow/fix.tcl), the closure stage (flow/close.tcl) and the ECO's route (eco/route.tcl).
+proc pin_net {block pin label} {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  }
+  if {$iterm eq "NULL"} {
+    error "$label: no pin $pin in the database, named as a pin without access point"
+  }
+  if {[$iterm getNet] eq "NULL"} {
+    error "$label: no net on $pin, which has no access point"
+  }
+  return [$iterm getNet]
+}

@@ -3,7 +3,7 @@
 # Each runs under scripts/run_check.py, which passes a failing item only where signoff/pending lists it.
 CHECK_DIR := build/checks
 CHECK_FAULT_DIR := $(CHECK_DIR)/faults
-CHECKS := check-flat-timing check-scan check-reset-x check-targets
+CHECKS := check-flat-timing check-scan check-reset-x check-targets check-pin-lookup-top
 
 .PHONY: checks checks-faults $(CHECKS)
 
@@ -112,6 +112,13 @@ check-reset-x:
 	@mkdir -p $(RESET_X_DIR)
 	$(call reset_x_build,rtl,$(RESET_X_DIR)/reset_x.vvp)
 	$(RUN_CHECK) reset_x -- vvp -n $(RESET_X_DIR)/reset_x.vvp
+
+# PINS NAMED BY THE ROUTER AT THE TOP
+# The top's pins without access point (flow/obelisk_pfu/access_pins.txt) are looked up in its database, final or
+# placed, as the lane's are in CI (check-pin-lookup, mk/ci.mk).
+.PHONY: check-pin-lookup-top
+check-pin-lookup-top:
+	ODB=$(call check_db,obelisk_pfu) PINS=flow/obelisk_pfu/access_pins.txt $(RUN_CHECK) pin_lookup_obelisk_pfu -- $(PIN_LOOKUP)
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # $(1): lane database, $(2): top database, $(3): lane report, $(4): top report

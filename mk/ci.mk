@@ -11,9 +11,9 @@ EXPECT_FAILURE := scripts/expect_failure.sh
 FAULT_DIR := $(CI_DIR)/faults
 
 .PHONY: ci ci-tools ci-signoff ci-model ci-place ci-early check-floorplan check-placed ci-faults check-floorplan-fault \
-        check-placed-fault run-check-fault
+        check-placed-fault run-check-fault check-pin-lookup check-pin-lookup-fault
 
-ci: ci-tools ci-signoff ci-model ci-place ci-early check-floorplan check-placed ci-faults
+ci: ci-tools ci-signoff ci-model ci-place ci-early check-floorplan check-placed check-pin-lookup ci-faults
 
 # TOOLS
 # A tool that is missing fails CI here, before any check could read its absence as a pass.
@@ -67,9 +67,18 @@ check-placed: $(LANE_PLACED) $(CHECK_LIBS)
 	ODB=$(LANE_PLACED) SDC=constraints/pfu_lane.flow.sdc LIBS="$(CHECK_LIBS)" \
 	  $(RUN_CHECK) placed_pfu_lane -- $(OPENROAD) -no_init -no_splash -exit scripts/check_placed.tcl
 
+# PINS NAMED BY THE ROUTER
+# The lane's pins without access point (flow/pfu_lane/fix_unwire.txt, as the router wrote them) are looked up in its
+# placed database by the procedure that the repair stage, the closure stage and the ECO's route use
+# (scripts/check_pin_lookup.tcl). The top's own list is looked up by make checks (mk/checks.mk).
+PIN_LOOKUP = $(OPENROAD) -no_init -no_splash -exit scripts/check_pin_lookup.tcl
+
+check-pin-lookup: $(LANE_PLACED)
+	ODB=$(LANE_PLACED) PINS=flow/pfu_lane/fix_unwire.txt $(RUN_CHECK) pin_lookup_pfu_lane -- $(PIN_LOOKUP)
+
 # FAULTS
 # Each project check is fed one broken copy of its input and must fail on the item that the fault breaks.
-ci-faults: check-floorplan-fault check-placed-fault run-check-fault
+ci-faults: check-floorplan-fault check-placed-fault run-check-fault check-pin-lookup-fault
 
 FLOORPLAN_LANE = $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py pfu_lane
 FLOORPLAN_TOP = $(PYTHON) scripts/check_floorplan.py obelisk_pfu
@@ -145,3 +154,16 @@ run-check-fault: check-floorplan-fault
 	  $(RUN_CHECK) --pending $(FAULT_DIR)/run_check/stale floorplan_pfu_lane -- $(PYTHON) scripts/check_floorplan.py pfu_lane
 	$(EXPECT_FAILURE) run $(FAULT_DIR)/run_check/stopped.log \
 	  $(RUN_CHECK) --pending $(FAULT_DIR)/run_check/empty floorplan_pfu_lane -- $(PYTHON) scripts/no_such_check.py
+
+# A pin that the database lacks, an empty list, and a pin_net that looks up the name only without its escapes must each
+# fail the pin check.
+check-pin-lookup-fault: check-pin-lookup
+	@mkdir -p $(FAULT_DIR)/pin_lookup
+	{ cat flow/pfu_lane/fix_unwire.txt; echo 'u_index_buffer.entry_data\[9999\]_reg/SE'; } > $(FAULT_DIR)/pin_lookup/absent.txt
+	ODB=$(LANE_PLACED) PINS=$(FAULT_DIR)/pin_lookup/absent.txt $(EXPECT_FAILURE) lookup $(FAULT_DIR)/pin_lookup/absent.log $(PIN_LOOKUP)
+	echo '# no pin' > $(FAULT_DIR)/pin_lookup/empty.txt
+	ODB=$(LANE_PLACED) PINS=$(FAULT_DIR)/pin_lookup/empty.txt $(EXPECT_FAILURE) list $(FAULT_DIR)/pin_lookup/empty.log $(PIN_LOOKUP)
+	sed 's/set iterm \[\$$block findITerm \$$pin\]/set iterm NULL/' flow/route_stop.tcl > $(FAULT_DIR)/pin_lookup/route_stop.tcl
+	! cmp -s flow/route_stop.tcl $(FAULT_DIR)/pin_lookup/route_stop.tcl
+	ODB=$(LANE_PLACED) PINS=flow/pfu_lane/fix_unwire.txt ROUTE_STOP=$(FAULT_DIR)/pin_lookup/route_stop.tcl \
+	  $(EXPECT_FAILURE) lookup $(FAULT_DIR)/pin_lookup/unescaped.log $(PIN_LOOKUP)

@@ -1,0 +1,47 @@
+# PINS NAMED BY THE ROUTER
+# The repair stage, the closure stage and the ECO's route unwire the net of each pin that a detailed route stopped on
+# without an access point (DRT-1231), looked up by pin_net (flow/route_stop.tcl) from the name as the router wrote
+# it. This check looks up every pin of a list in a database with that procedure: each must give a net.
+# Environment: ODB (database), PINS (list, one pin a line, # for comments), ROUTE_STOP (the file that defines
+# pin_net; default flow/route_stop.tcl). Items: setup, list, lookup/PIN.
+foreach name {ODB PINS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL setup: $name is not set"
+    exit 1
+  }
+}
+set route_stop [expr {[info exists ::env(ROUTE_STOP)] ? $::env(ROUTE_STOP) : "flow/route_stop.tcl"}]
+foreach path [list $::env(ODB) $::env(PINS) $route_stop] {
+  if {![file isfile $path]} {
+    puts "FAIL setup: $path is missing"
+    exit 1
+  }
+}
+source $route_stop
+read_db $::env(ODB)
+set block [ord::get_db_block]
+
+set pins {}
+set stream [open $::env(PINS)]
+foreach line [split [read $stream] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match #* $line]} continue
+  lappend pins $line
+}
+close $stream
+if {![llength $pins]} {
+  puts "FAIL list: $::env(PINS) names no pin"
+  exit 1
+}
+
+set failed 0
+foreach pin $pins {
+  if {[catch {pin_net $block $pin check} net]} {
+    puts "FAIL lookup/$pin: $net"
+    incr failed
+  } else {
+    puts "pass lookup/$pin: net [$net getName]"
+  }
+}
+puts "check_pin_lookup: [expr {[llength $pins] - $failed}] of [llength $pins] pins found in $::env(ODB)"
+exit [expr {$failed ? 1 : 0}]
