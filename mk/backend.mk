@@ -115,17 +115,59 @@ build/obelisk_pfu/5_4_close.odb: build/obelisk_pfu/5_4_close.stamp
 close-top: build/obelisk_pfu/5_4_close.odb
 
 # SIGN-OFF
-# Both levels to GDS, the lane first with its final views, then the sign-off runs and the project's checks. The top
-# is built over the lane's final views, which sign-off reads, and a LANE_VIEW_STAGE of another stage stops the run.
-.PHONY: signoff
+# Every design that runs/signoff.csv records is built and judged: the lane (signoff/pfu_lane.toml), the lane's
+# kit-update ECO on the lane's final database (signoff/pfu_lane_eco.toml) and the top over the lane's final views
+# (signoff/obelisk_pfu.toml), which make checks follows. The lane and its final views come first, since both others
+# start from them. The three branches then run under make -k, so that a failed build or sign-off of one leaves the
+# others built and judged; with make -j they run side by side. A LANE_VIEW_STAGE of another stage stops the run.
+# make signoff fails when any branch fails, and gives each sign-off's verdict line and the checks' exit status. Each sign-off runs on
+# SIGNOFF_CORES cores (signoff run -j) with SIGNOFF_FLAGS (--record to write runs/signoff.csv), and the ECO on
+# SIGNOFF_ECO_THREADS threads, the count that its records were run at (runs/R033).
+SIGNOFF_CORES ?= 4
+SIGNOFF_ECO_THREADS ?= 6
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOG_DIR := build/signoff/logs
+SIGNOFF_BRANCHES := signoff-run-lane signoff-run-eco-lane signoff-run-top
+# $(1): configuration, $(2): log name, $(3): extra arguments
+signoff_run = @mkdir -p $(SIGNOFF_LOG_DIR) && rm -f $(SIGNOFF_LOG_DIR)/$(2).log && \
+  $(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(3) 2>&1 | tee $(SIGNOFF_LOG_DIR)/$(2).log; \
+  exit $${PIPESTATUS[0]}
+
+.PHONY: signoff $(SIGNOFF_BRANCHES)
+signoff: SHELL := /bin/bash
 signoff:
 	$(if $(filter-out 6_final,$(LANE_VIEW_STAGE)),$(error make signoff builds the top over the lane's final views, not those of $(LANE_VIEW_STAGE)))
 	$(MAKE) final-lane
 	$(MAKE) lane-views LANE_VIEW_STAGE=6_final
-	$(MAKE) final-top LANE_VIEW_STAGE=6_final
-	$(SIGNOFF) run signoff/pfu_lane.toml
-	$(SIGNOFF) run signoff/obelisk_pfu.toml
-	$(MAKE) checks
+	@rm -rf $(SIGNOFF_LOG_DIR)
+	@$(MAKE) -k LANE_VIEW_STAGE=6_final ECO_THREADS=$(SIGNOFF_ECO_THREADS) $(SIGNOFF_BRANCHES); status=$$?; \
+	for name in pfu_lane pfu_lane_eco obelisk_pfu; do \
+	  if [ -s $(SIGNOFF_LOG_DIR)/$$name.log ]; then \
+	    echo "signoff: $$name: $$(grep -m1 '^SIGNOFF ' $(SIGNOFF_LOG_DIR)/$$name.log || echo 'no verdict line, see its log')"; \
+	  else echo "signoff: $$name: not run, since its build failed (see above)"; fi; \
+	done; \
+	if [ -s $(SIGNOFF_LOG_DIR)/checks.log ]; then echo "signoff: make checks: $$(tail -1 $(SIGNOFF_LOG_DIR)/checks.log)"; \
+	else echo "signoff: make checks: not run, since the top's build failed"; fi; \
+	exit $$status
+
+signoff-run-lane: SHELL := /bin/bash
+signoff-run-lane: final-lane
+	$(call signoff_run,signoff/pfu_lane.toml,pfu_lane,)
+
+signoff-run-eco-lane: SHELL := /bin/bash
+signoff-run-eco-lane: eco-lane eco-lane-views
+	$(call signoff_run,signoff/pfu_lane_eco.toml,pfu_lane_eco,-D frozen=$(ECO_LANE_START))
+
+# The project's checks read the top's sign-off (its parasitics and report), so they follow it, whatever its verdict.
+signoff-run-top: SHELL := /bin/bash
+signoff-run-top: final-top
+	@mkdir -p $(SIGNOFF_LOG_DIR) && rm -f $(SIGNOFF_LOG_DIR)/obelisk_pfu.log $(SIGNOFF_LOG_DIR)/checks.log
+	@$(SIGNOFF) run signoff/obelisk_pfu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/obelisk_pfu.log; \
+	status=$${PIPESTATUS[0]}; \
+	$(MAKE) checks 2>&1 | tee $(SIGNOFF_LOG_DIR)/checks.log; \
+	checks=$${PIPESTATUS[0]}; \
+	echo "checks: exit $$checks" >> $(SIGNOFF_LOG_DIR)/checks.log; \
+	[ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 # FIGURES OF THE TOP
 # Cut-line count of the placement and a picture of the global route with its guides and overflow, for the run

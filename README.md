@@ -156,13 +156,13 @@ reason.
 | command | what it does |
 |---|---|
 | `make sim` | builds the testbench in Verilator and runs all twelve runs (about 20 s) |
-| `make checks` | the project's own checks: flat timing, scan shift through all 36 chains, four-state reset check, targets |
+| `make checks` | the project's own checks: flat timing, scan shift through all 36 chains, four-state reset check, targets, and the lookup of the top's router-named pins (`flow/obelisk_pfu/access_pins.txt`) |
 | `make model` | runs the Murphi models (rumur, about 3 minutes); `make model-faults` plants protocol faults |
 | `make place-lane`, `make place-top` | synthesis, floorplan, power grid and placement of each level under `build/` |
 | `make route-lane`, `make fix-lane`, `make final-lane`, `make lane-views` | the clock tree, routing, repair on the routed database (`5_3_fix`) and finishing stages (GDS, netlist, SPEF), and the lane's abstract and Liberty views of a stage (`LANE_VIEW_STAGE`, default `6_final`); the same with `-top` for the top, whose closure stage on the routed database (`5_4_close`, `make close-top`) comes between repair and finish |
 | `make eco`, `make handoff` | the kit-update ECO of both levels from their frozen routed databases, and the hand-off views after it under `build/handoff/` |
-| `make signoff` | the whole build of both levels to GDS with the sign-off runs and `make checks` |
-| `make ci` | what CI runs: sign-off on the sources (lock, design, bench, coverage, mutants), the lane through placement, the early constraint checks of both levels and the floorplan checks |
+| `make signoff` | the lane to GDS with its final views, then three branches under `make -k` (side by side with `-j`): the lane's sign-off; the lane's kit-update ECO with its views and its sign-off (`signoff/pfu_lane_eco.toml`, six threads as in R033); the top to GDS with its sign-off and `make checks`. A failed build or sign-off of one branch leaves the others run; it ends with each verdict line and fails when any branch fails. `SIGNOFF_CORES` (default 4) and `SIGNOFF_FLAGS` (such as `--record`) go to each `signoff run` |
+| `make ci` | what CI runs: sign-off on the sources (lock, design, bench, coverage, mutants), the lane through placement, the early constraint checks of both levels, the floorplan checks and the lookup of the router-named pins (`make check-pin-lookup`), each project check with its faults |
 
 `.ci/run` installs what CI needs and calls `make ci`. `build/` holds every generated file; nothing in it is
 committed.
