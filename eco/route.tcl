@@ -35,13 +35,7 @@ foreach path [list flow/$level/fix_unwire.txt $unwire_file] {
 if {[llength $lines]} {
   foreach line $lines {
     if {[regexp {^NET (\S+)$} $line -> name]} {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco route: no net $name, named by a marker of an earlier route"
-      }
+      set net [marker_net $block $name "eco route"]
     } else {
       set net [pin_net $block $line "eco route"]
     }

@@ -29,10 +29,7 @@ load_stage $out/$to.odb
 set block [ord::get_db_block]
 global_route -start_incremental
 foreach name $names {
-  set net [$block findNet [string range $name 4 end]]
-  if {$net eq "NULL"} {
-    error "close: no net [string range $name 4 end] of the markers"
-  }
+  set net [marker_net $block [string range $name 4 end] close]
   puts "close: [$net getName] routed again"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

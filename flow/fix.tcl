@@ -37,14 +37,7 @@ set stream [open $out/reports/5_2_route.drc.rpt]
 foreach line [split [read $stream] "\n"] {
   if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
   foreach source [regexp -all -inline {net:\S+} $sources] {
-    set name [string range $source 4 end]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "fix: marker net $name not in the database"
-    }
+    set net [marker_net $block [string range $source 4 end] fix]
     if {[$net getSigType] ni {POWER GROUND} && $net ni $reroute} {
       lappend reroute $net
     }
@@ -81,8 +74,8 @@ foreach {match sources x0 y0 x1 y1} [regexp -all -inline $pattern $markers] {
   lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
   set cells {}
   foreach source [regexp -all -inline {net:\S+} $sources] {
-    set net [$block findNet [string map {\\ {}} [string range $source 4 end]]]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set net [marker_net $block [string range $source 4 end] fix]
+    if {[$net getSigType] in {POWER GROUND}} continue
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set box [$inst getBBox]

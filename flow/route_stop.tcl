@@ -23,6 +23,19 @@ proc route_or_stop {unwire_file label args} {
   exit 3
 }
 
+# The net that a router marker names (net:NAME in a marker's sources): by the name as the router wrote it, else
+# without its escapes. A name that neither form finds stops the session.
+proc marker_net {block name label} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "$label: marker net $name not in the database"
+  }
+  return $net
+}
+
 # The net of a pin that a router message names. The router writes a name as it stands in the database, with the
 # escapes of its brackets (u_tag_tracker.owner_q\[75\]_reg/SE), which is how findITerm finds it; a name without its
 # escapes is looked up as well. A pin that neither form finds, or one without a net, stops the session. Used by the

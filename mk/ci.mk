@@ -155,8 +155,8 @@ run-check-fault: check-floorplan-fault
 	$(EXPECT_FAILURE) run $(FAULT_DIR)/run_check/stopped.log \
 	  $(RUN_CHECK) --pending $(FAULT_DIR)/run_check/empty floorplan_pfu_lane -- $(PYTHON) scripts/no_such_check.py
 
-# A pin that the database lacks, an empty list, and a pin_net that looks up the name only without its escapes must each
-# fail the pin check.
+# A pin that the database lacks, an empty list, and a pin_net or a marker_net that looks up the name only without its
+# escapes must each fail the pin check.
 check-pin-lookup-fault: check-pin-lookup
 	@mkdir -p $(FAULT_DIR)/pin_lookup
 	{ cat flow/pfu_lane/fix_unwire.txt; echo 'u_index_buffer.entry_data\[9999\]_reg/SE'; } > $(FAULT_DIR)/pin_lookup/absent.txt
@@ -167,3 +167,7 @@ check-pin-lookup-fault: check-pin-lookup
 	! cmp -s flow/route_stop.tcl $(FAULT_DIR)/pin_lookup/route_stop.tcl
 	ODB=$(LANE_PLACED) PINS=flow/pfu_lane/fix_unwire.txt ROUTE_STOP=$(FAULT_DIR)/pin_lookup/route_stop.tcl \
 	  $(EXPECT_FAILURE) lookup $(FAULT_DIR)/pin_lookup/unescaped.log $(PIN_LOOKUP)
+	sed 's/set net \[\$$block findNet \$$name\]/set net NULL/' flow/route_stop.tcl > $(FAULT_DIR)/pin_lookup/marker_net.tcl
+	! cmp -s flow/route_stop.tcl $(FAULT_DIR)/pin_lookup/marker_net.tcl
+	ODB=$(LANE_PLACED) PINS=flow/pfu_lane/fix_unwire.txt ROUTE_STOP=$(FAULT_DIR)/pin_lookup/marker_net.tcl \
+	  $(EXPECT_FAILURE) net $(FAULT_DIR)/pin_lookup/marker_net.log $(PIN_LOOKUP)
