@@ -498,3 +498,13 @@ area is standard-cell area in um2.
      - 
      - 0 router markers
      - 2,323 of 24,865 cells changed
+   * - R034
+     - 73519fa
+     - pfu_lane, pfu_lane_eco, obelisk_pfu
+     - make signoff on an empty build folder: the lane repeats R031 (same passes, figures and layout picture) and signs off again (SIGNOFF PASS, 28 checks); the lane's ECO repeats R033 (9.34%, same layout picture) and signs off again (SIGNOFF PASS, 29 checks with --record); the top repeats R032 to its detailed route (17 markers), its repair stage ends with no marker at -60.8 ps setup on 8 endpoints and +7.2 ps hold at FF, and the closure stage's first route was running at the record's landing; the top's router-named pin of the closure stage found in its placed database (see the record)
+     - +36.2 (lane, sign-off); +26.1 (ECO, sign-off); -60.8 (top, after the repair stage)
+     - 0 (lane, ECO); -220.2 (top)
+     - +9.8 (lane, FF); +10.6 (ECO, FF); +7.2 (top, FF)
+     - 
+     - 0 (lane, ECO, top's repair stage)
+     - as R031, R033, R032

@@ -23,7 +23,12 @@ tables over the input's and the clock pin's slew with the lane's derates (commit
 built again over those views (R032: global route and detailed route, commit 44a9d68); its last whole sign-off run
 (R030) was on a database over the lane's earlier scalar views, built by the flow of commit ff024a6, and R029 and R008
 are earlier ones. The lane's kit-update ECO figures come from R033 (commits 44a9d68 and 5bce599, on R031's
-lane). **The lane is signed off**: SIGNOFF PASS with 28 checks, setup +36.2 ps at SS, hold +9.8 ps, VSS
+lane). `make signoff` on an empty build folder at commit 73519fa (R034) built the lane again with R031's figures and
+layout picture byte for byte and signed it off again with R031's figures; built the lane's ECO again with R033's figures
+and layout picture and signed it off again (SIGNOFF PASS); the top repeated R032 to its detailed route, and its repair
+stage ended with no router marker at -60.8 ps of setup at SS on 8 endpoints and +7.2 ps of hold at FF. Its closure
+stage was routing its first round when these figures landed, so the top's branch of `make signoff` has not been seen
+to its end. **The lane is signed off**: SIGNOFF PASS with 28 checks, setup +36.2 ps at SS, hold +9.8 ps, VSS
 drop 0.41%, no router marker and clean DRC and LVS (R031). **The top is not signed off.** Over the scalar views its
 sign-off run after the closure stage (R030) passed 25 checks and met setup (+8.6 ps at SS), while the project's flat
 timing check read -74.6 ps of setup at the northern lanes' pins, which those views did not show. Over the views
@@ -33,7 +38,7 @@ closure stages and its sign-off have not run to the end.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.2 ps at SS (sign-off, R031); top over the slew-table views -4.4 ps at global route and -131.1 ps on the detailed route's extraction (R032); over the scalar views +8.6 ps at SS (sign-off after the closure stage, R030); -2.95 ps after the repair stage (R029); -425.9 ps on the first routed pass (R008); flat timing -74.6 ps at the lanes' inputs (R030) | R031, R032, R030, R029, R008 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.2 ps at SS (sign-off, R031); top over the slew-table views -4.4 ps at global route, -131.1 ps on the detailed route's extraction (R032) and -60.8 ps after the repair stage (R034); over the scalar views +8.6 ps at SS (sign-off after the closure stage, R030); -2.95 ps after the repair stage (R029); -425.9 ps on the first routed pass (R008); flat timing -74.6 ps at the lanes' inputs (R030) | R031, R032, R034, R030, R029, R008 |
 | setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.2 ps (R031); top not met (-131.1 ps on the rebuilt top's route, R032; +8.6 ps over the scalar views, R030) | R031, R032, R030 |
 | hold at SS and FF | met | lane +9.8 ps (sign-off, R031); top over the slew-table views +8.5 ps at FF at global route, -14.6 ps on the detailed route's extraction (R032); over the scalar views -1.44 ps at FF on 1 of 20,470 endpoints at lane 2's inputs (sign-off after the closure stage, R030); -15.3 ps on 3 after the repair stage (R029); -154.2 ps at FF on the first routed pass (R008); flat timing -4.3 ps at FF (R030) | R031, R032, R030, R029, R008 |
 | sustained throughput | at least 7.0 elements a cycle | 7.909 | bench `+test=workload`, commit 9e94643 |
@@ -70,7 +75,9 @@ next larger drive of its function in SLVT, moves a cell one site off an M1 marke
 memories' clock root off a row stub to the row's last M5 strap, buffers hold with the other cells locked and routes
 again what it touched. When its route stops on a pin without an access point (DRT-1231), the stage starts again
 from the routed database with that pin's net unwired (`flow/fix_loop.sh`), and the pins found so far are listed in
-`flow/pfu_lane/fix_unwire.txt`. On R009's route it ends with no marker (R020, 6,201 s on eight threads), and the
+`flow/pfu_lane/fix_unwire.txt`. The closure stage and the ECO's route do the same; all three find the pin, and the
+nets that router markers name, by the name that the router wrote, escaped brackets and all (`pin_net` and
+`marker_net` in `flow/route_stop.tcl`, looked up by `make check-pin-lookup` in CI). On R009's route it ends with no marker (R020, 6,201 s on eight threads), and the
 lane's whole sign-off run gives SIGNOFF PASS (R020). Built from synthesis on an empty build folder at commit
 63eb2d4, every stage repeats R020's figures and its layout picture byte for byte, and sign-off passes again (R023,
 93 minutes to the final stage). Built again from synthesis on a new machine's empty build folder at commit 17a4b23
@@ -118,8 +125,10 @@ route with the same two repair rounds misses one endpoint by 4.4 ps (`u_lane7/fi
 pin, where the table asks 117.8 ps of setup) with the same two single-track overflows; its detailed route (3,806 s,
 17 markers) reads -131.1 ps at SS on 138 endpoints on its extraction, 14 of the worst 20 at the northern lanes'
 `fill_valid`, `fill_slot` and `cfg_base` pins, and -14.6 ps of hold at FF. These are the paths that flat timing had
-read on R030's top. The repair stage's setup repair takes the worst to -53.9 ps; that stage's route, the closure
-stage and sign-off had not ended at this commit.
+read on R030's top. The repair stage's setup repair takes the worst to -53.9 ps, and its route ends with no router
+marker at -60.8 ps on 8 endpoints (`u_lane1/fill_valid`, `u_lane7/cfg_base[31]`, `u_lane7/scan_in[1]`,
+`noc_req_addr[29]`) and +7.2 ps of hold at FF (R034); the closure stage and sign-off had not ended when these figures
+landed.
 
 The project's checks: on R029's routed top scan shift through all 36 chains and the four-state reset check pass
 (R029; not run again on R030's database). Flat timing now sets its port budgets over the lane's views as sign-off
@@ -130,7 +139,9 @@ cells then take up to 93 ps more (R030, doc/plan.rst). The targets check passes 
 (R030).
 
 Open: the top over the slew-table views (R032): setup at the northern lanes' pins (-131.1 ps on the detailed
-route, -53.9 ps after the repair stage's setup repair), its repair and closure stages, sign-off and flat timing;
+route, -60.8 ps on 8 endpoints after the repair stage, R034), its closure stage, sign-off and flat timing, which make
+signoff's top branch has not yet been seen to reach on a clean build (R034: 5 h 20 min from the lane's views to the
+closure stage's first route, beside the lane's ECO);
 the response router's logic before the long wire to those pins and the one-cycle `cfg_base` path to the northern
 row are where the misses lie; from R030 over the scalar views, the last hold endpoint (-1.44 ps), the request tag's
 clock-pin slew and six slew pins at sign-off; zero global-route overflow at the top (two single tracks); the top's 25 ps
