@@ -39,8 +39,8 @@ closure stages and its sign-off have not run to the end.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock | 850 MHz at SS, 0.63 V, 100 C | lane +36.2 ps at SS (sign-off, R031); top over the slew-table views -4.4 ps at global route, -131.1 ps on the detailed route's extraction (R032) and -60.8 ps after the repair stage (R034); over the scalar views +8.6 ps at SS (sign-off after the closure stage, R030); -2.95 ps after the repair stage (R029); -425.9 ps on the first routed pass (R008); flat timing -74.6 ps at the lanes' inputs (R030) | R031, R032, R034, R030, R029, R008 |
-| setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.2 ps (R031); top not met (-131.1 ps on the rebuilt top's route, R032; +8.6 ps over the scalar views, R030) | R031, R032, R030 |
-| hold at SS and FF | met | lane +9.8 ps (sign-off, R031); top over the slew-table views +8.5 ps at FF at global route, -14.6 ps on the detailed route's extraction (R032); over the scalar views -1.44 ps at FF on 1 of 20,470 endpoints at lane 2's inputs (sign-off after the closure stage, R030); -15.3 ps on 3 after the repair stage (R029); -154.2 ps at FF on the first routed pass (R008); flat timing -4.3 ps at FF (R030) | R031, R032, R030, R029, R008 |
+| setup margin at SS | 25 ps at sign-off (doc/plan.rst, Timing budgets) | lane met, +36.2 ps (R031); top not met (-131.1 ps on the rebuilt top's route, R032; -60.8 ps after its repair stage, R034; +8.6 ps over the scalar views, R030) | R031, R032, R034, R030 |
+| hold at SS and FF | met | lane +9.8 ps (sign-off, R031); top over the slew-table views +8.5 ps at FF at global route, -14.6 ps on the detailed route's extraction (R032), +7.2 ps at FF after the repair stage (R034); over the scalar views -1.44 ps at FF on 1 of 20,470 endpoints at lane 2's inputs (sign-off after the closure stage, R030); -15.3 ps on 3 after the repair stage (R029); -154.2 ps at FF on the first routed pass (R008); flat timing -4.3 ps at FF (R030) | R031, R032, R034, R030, R029, R008 |
 | sustained throughput | at least 7.0 elements a cycle | 7.909 | bench `+test=workload`, commit 9e94643 |
 | resident throughput | 8 elements a cycle | 8.000 | bench `+test=resident`, commit 9e94643 |
 | fill to element | at most 7 cycles | 6 | bench `+test=latency`, commit 9e94643 |
@@ -77,8 +77,8 @@ again what it touched. When its route stops on a pin without an access point (DR
 from the routed database with that pin's net unwired (`flow/fix_loop.sh`), and the pins found so far are listed in
 `flow/pfu_lane/fix_unwire.txt`. The closure stage and the ECO's route do the same; all three find the pin, and the
 nets that router markers name, by the name that the router wrote, escaped brackets and all (`pin_net` and
-`marker_net` in `flow/route_stop.tcl`, looked up by `make check-pin-lookup` in CI). On R009's route it ends with no marker (R020, 6,201 s on eight threads), and the
-lane's whole sign-off run gives SIGNOFF PASS (R020). Built from synthesis on an empty build folder at commit
+`marker_net` in `flow/route_stop.tcl`, looked up by `make check-pin-lookup` in CI). On R009's route it ends with no
+marker (R020, 6,201 s on eight threads), and the lane's whole sign-off run gives SIGNOFF PASS (R020). Built from synthesis on an empty build folder at commit
 63eb2d4, every stage repeats R020's figures and its layout picture byte for byte, and sign-off passes again (R023,
 93 minutes to the final stage). Built again from synthesis on a new machine's empty build folder at commit 17a4b23
 (R031), the repair stage runs for the first time on a SPEF with the memory tree's nets (commit 889d269): it routes
@@ -140,7 +140,7 @@ cells then take up to 93 ps more (R030, doc/plan.rst). The targets check passes 
 
 Open: the top over the slew-table views (R032): setup at the northern lanes' pins (-131.1 ps on the detailed
 route, -60.8 ps on 8 endpoints after the repair stage, R034), its closure stage, sign-off and flat timing, which make
-signoff's top branch has not yet been seen to reach on a clean build (R034: 5 h 20 min from the lane's views to the
+signoff's top branch has not yet been seen to reach on a clean build (R034: 3 h 20 min from the lane's views to the
 closure stage's first route, beside the lane's ECO);
 the response router's logic before the long wire to those pins and the one-cycle `cfg_base` path to the northern
 row are where the misses lie; from R030 over the scalar views, the last hold endpoint (-1.44 ps), the request tag's
