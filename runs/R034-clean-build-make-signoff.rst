@@ -62,7 +62,8 @@ and ends at 17; on its extraction (``reports/5_3_fix_routed.timing.txt``) setup 
 -3,558.8 ps in all, hold -14.6 ps at FF. None of the route's markers lies on M1, so the repair stage's move of cells
 off M1 markers, whose lookup changed, has nothing to do here.
 
-The repair stage started at 14:38 UTC (R029's took 9,794 s on the earlier floorplan); it ended at 15:52 UTC after 4,429 s with no router marker and no antenna violation (``logs/5_3_fix.log``)::
+The repair stage started at 14:38 UTC (R029's, over the scalar views, took 9,794 s); it ended at 15:52 UTC after
+4,429 s with no router marker and no antenna violation (``logs/5_3_fix.log``)::
 
     [INFO RSZ-0051] Resized 726 instances: 243 up, 2 up match, 0 down, 481 VT
     fix: 170 cells widened by the setup repair
@@ -80,10 +81,10 @@ Setup misses on 8 endpoints, -220.2 ps in all (``reports/5_3_fix.setup_ends.txt`
 
 The closure stage's first round (``logs/5_4_close_route.log.1``) found no hold miss, sized 26 slew drivers up and put
 in 13 repeaters, left two pins over the limit on this extraction (``u_lane5/fill_data[13]``, ``u_lane1/cfg_base[22]``,
-whose drivers lie over a lane), moved no clock leaf, and routes 2,348 nets again from 15:56 UTC. At this record's
-landing (16:25 UTC) that route was in its first pass and had not stopped on a pin; whether this build meets the
-pin of the clean builds at a89922c, and the rest of the closure stage, the top's final stage, its sign-off and
-make checks, are not in this record. The branch goes on under the same make run.
+whose drivers lie over a lane), moved no clock leaf, and routes 2,348 nets again from 15:56 UTC. Its first pass
+ended at 13,244 markers (R030's second round: 13,344) without a stop on a pin, and at this record's landing (16:30
+UTC) its second pass was running. Whether this build meets the pin of the clean builds at a89922c, the rest of
+the closure stage, the top's final stage, its sign-off and make checks are not in this record.
 
 The lane's kit-update ECO
 -------------------------
